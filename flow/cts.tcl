@@ -100,6 +100,21 @@ set registers $flop_pins
 set sink_y [lindex [centroid $registers] 1]
 set spine [trunk_buffer core_clk_root $trunk_buffer $pin_x [expr {$bottom + 0.5}] $root_net]
 
+# Repeat the spine where it leaves the window SRAMs
+# The root drove both centre buffers over 100 um of M7 (1.5 kOhm, 14 fF extracted), which left 48 to 50 ps of clock
+# transition at their inputs at SS_aged. One buffer just above the SRAMs takes one load at the end of 88 um and
+# drives the centre buffers over a short hop, for one stage more of insertion.
+set band_top $bottom
+foreach inst [$block getInsts] {
+    if {![$inst isBlock]} continue
+    set box [$inst getBBox]
+    set macro_top [expr {[$box yMax] / double($dbu)}]
+    if {[$box xMin] / double($dbu) < $pin_x + 20 && [$box xMax] / double($dbu) > $pin_x - 20 && $macro_top < $sink_y} {
+        set band_top [expr {max($band_top, $macro_top)}]
+    }
+}
+set spine [trunk_buffer core_clk_spine $trunk_buffer $pin_x [expr {$band_top + $macro_halo + 0.5}] $spine]
+
 # Branch as an H-tree over the registers and macros
 # The cuts split the sinks into halves of equal count, west and east, then south and north, then inner and outer
 # columns, and each column's buffer feeds two taps at the centres of its sixteenths. The cuts follow the sinks rather than the core, because
@@ -186,6 +201,14 @@ foreach gate_pin $gates {
         }
     }
     set parts [gate_parts $loads]
+    # The gate itself keeps the first group and moves to its centre. The placer left it near the centre of all its
+    # registers, and the tree builder's first buffer, which stands at the gate, drove the first group over 100 um
+    # of wire (lane 12: 54 ps of clock transition at SS_aged).
+    if {[llength $parts] > 1} {
+        lassign [centroid [lindex $parts 0]] x y
+        $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $gate setPlacementStatus PLACED
+    }
     set index 0
     foreach part [lrange $parts 1 end] {
         incr index
@@ -374,6 +397,75 @@ proc load_slew {net} {
     }
     return $worst
 }
+
+# Size up the tree's drivers whose loads' slew misses the aim
+# The tree builder aims at the clock limit at the registers only, and left single nets inside the tree at up to
+# 46 ps of clock transition at SS_aged after routing (a gate copy's ICGx1 driving a BUFx24, which drove eleven
+# cluster buffers over 45 um). Each net behind a tap whose loads' slew exceeds the aim of the taps gets its driver
+# one size up, and where the driver is already the largest, the driver ahead of it, until no net is over or no
+# size is left. The taps themselves are sized with the balancing below.
+set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+proc size_up {inst} {
+    if {[$inst isDoNotTouch] || [$inst getPlacementStatus] eq "FIRM"} {
+        return 0
+    }
+    if {![regexp {^(BUFx[0-9a-z]+|ICGx[0-9]+)_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> size flavour]} {
+        return 0
+    }
+    set ladder [expr {[string match ICG* $size] ? $::gate_sizes : $::buffer_sizes}]
+    set index [lsearch -exact $ladder $size]
+    if {$index < 0 || $index == [llength $ladder] - 1} {
+        return 0
+    }
+    $inst swapMaster [$::db findMaster [lindex $ladder [expr {$index + 1}]]_$flavour]
+    return 1
+}
+proc tree_nets {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+            set output [[$inst findITerm Y] getNet]
+        } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+            set output [[$inst findITerm GCLK] getNet]
+        } else {
+            continue
+        }
+        lappend found $output {*}[tree_nets $output]
+    }
+    return $found
+}
+set_propagated_clock [all_clocks]
+set slew_aim [expr {$clock_slew_target - 9}]
+set sized_up 0
+for {set round 1} {$round <= 6} {incr round} {
+    estimate_parasitics -placement
+    set changed 0
+    set over 0
+    foreach tap [concat $taps $dec_taps] {
+        foreach net [tree_nets [lindex $tap 0]] {
+            if {[load_slew $net] <= $slew_aim} continue
+            incr over
+            set driver [[$net getFirstOutput] getInst]
+            if {[size_up $driver]} {
+                incr changed
+                continue
+            }
+            set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+            set feed [[$input getNet] getFirstOutput]
+            if {$feed ne "NULL" && [size_up [$feed getInst]]} {
+                incr changed
+            }
+        }
+    }
+    puts "cts: slew round $round, $over nets over $slew_aim ps, $changed drivers sized up"
+    incr sized_up $changed
+    if {!$changed} break
+}
+puts "cts: $sized_up clock drivers sized up for the slew aim"
 
 # Balance the taps of each clock
 # The leaf clusters differ in depth with their sink counts, so each tap that ends early gets a weaker buffer, as weak

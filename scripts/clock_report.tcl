@@ -135,11 +135,15 @@ if {$corner eq "SS_aged"} {
 set skew [expr {$latest - $earliest}]
 verdict [expr {$skew <= $clock_skew_target}] [format "skew %.1f ps is at most %d ps" $skew $clock_skew_target]
 
-# Clock transition at every pin of both trees
+# Clock transition at every clock pin of both trees
+# A clock gate's enable and test enable are data pins, under the data transition limit, so only its CLK and GCLK
+# pins count here.
 set worst_slew 0.0
 set tree_pins [concat $sinks $dec_sinks]
 foreach inst $tree_cells {
+    set gate [string match ICG* [[$inst getMaster] getName]]
     foreach iterm [$inst getITerms] {
+        if {$gate && [[$iterm getMTerm] getName] ni {CLK GCLK}} continue
         if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
             lappend tree_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
         }
