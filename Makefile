@@ -340,22 +340,23 @@ equiv-bad-deep: $(EQUIV_DB)
 	@echo "equiv-bad-deep: the check found the changed gate, as it must"
 
 # Proofs that the mutants which survive the testbench change no output, and the same checks on planted faults
-# Each proof must pass and each planted fault must be found. Each proof stops after 15 minutes (PROOF_LIMIT), and
-# while two of them give no answer the run takes about an hour, so CI leaves it out.
+# Each proof must pass and each planted fault must be found. The two k-induction proofs take seconds, the proof of
+# the queue flags can take many minutes (PROOF_LIMIT, 900 s), so CI leaves the target out.
 MUTANT_CASES := tests/cases/mutants
+MUTANT_OUT ?= build/mutants
 MUTANT_PROOFS := ended left own
-MUTANT_FAULTS := ended:index_kept:ism_context left:column_moving:ism_window
+MUTANT_FAULTS := ended:index_kept:ism_context left:left_inverted:ism_consolidate own:own_late:ism_window
 .PHONY: mutant-proofs
 mutant-proofs:
 	@status=0; for task in $(MUTANT_PROOFS); do \
-	    scripts/mutant_props.sh build/mutants/$$task $$task || status=1; \
+	    scripts/mutant_props.sh $(MUTANT_OUT)/$$task $$task || status=1; \
 	done; \
 	for fault in $(MUTANT_FAULTS); do \
 	    set -- $$(echo $$fault | tr ':' ' '); \
-	    scripts/mutant_props.sh build/mutants/$$2 $$1 $(MUTANT_CASES)/$$2.sed $$3; \
+	    scripts/mutant_props.sh $(MUTANT_OUT)/$$2 $$1 $(MUTANT_CASES)/$$2.sed $$3; \
 	    if [ $$? -ne 1 ]; then echo "mutant-proofs: the proof of $$1 missed $$2.sed"; status=1; fi; \
 	done; \
-	tools/mutant_equiv.sh ism_consolidate $(MUTANT_CASES)/left_valid.sed build/mutants/left_valid unit; \
+	tools/mutant_equiv.sh ism_consolidate $(MUTANT_CASES)/left_valid.sed $(MUTANT_OUT)/left_valid unit; \
 	if [ $$? -ne 1 ]; then echo "mutant-proofs: the equivalence check missed left_valid.sed"; status=1; fi; \
 	exit $$status
 

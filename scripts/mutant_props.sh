@@ -30,6 +30,10 @@ grep -qE "^$task\$" <(sed -n '/^\[tasks\]/,/^\[/p' tests/cases/mutants/props.sby
 [ -z "$fault" ] || [ -f "$fault" ] || fail "no fault script $fault"
 [ -z "$fault" ] || [ -f "rtl/$unit.sv" ] || fail "no unit rtl/$unit.sv"
 command -v sby > /dev/null || fail "sby is not installed"
+lanes_top=$(sed -nE 's/^ *parameter int LANES = ([0-9]+).*/\1/p' rtl/mesarthim_ism.sv)
+lanes_props=$(sed -nE 's/^ *localparam int LANES = ([0-9]+);.*/\1/p' tests/cases/mutants/formal_top.sv)
+[ -n "$lanes_top" ] && [ "$lanes_top" = "$lanes_props" ] || \
+  fail "formal_top.sv takes LANES = ${lanes_props:-none}, the top ${lanes_top:-none}"
 
 # Copy the RTL and the proof files, keeping their relative paths
 mkdir -p "$1" || fail "cannot make $1"
@@ -49,7 +53,9 @@ if [ -n "$fault" ]; then
   changes=$(diff "rtl/$unit.sv" "$out/rtl/$unit.sv" | grep -c '^>')
   [ "$changes" -gt 0 ] || fail "the fault script changed nothing in rtl/$unit.sv"
   echo "mutant_props: $(basename "$fault") changed $changes lines of rtl/$unit.sv"
-  sed -i -e "s/^mode prove$/mode bmc\ndepth $depth/" -e 's/^abc pdr$/smtbmc yices/' "$out/tests/cases/mutants/props.sby"
+  # Search with the property alone, since a lemma that fails first says nothing about the property
+  sed -i -e "s/^mode prove$/mode bmc\ndepth $depth/" -e '/^[~a-z]*: depth [0-9]*$/d' -e 's/^\([~a-z]*: \)\{0,1\}abc pdr$/\1smtbmc yices/' \
+    -e 's/ -DLEMMAS//' "$out/tests/cases/mutants/props.sby"
   grep -q "^depth $depth$" "$out/tests/cases/mutants/props.sby" || fail "props.sby has no 'mode prove' line to change"
   echo "mutant_props: bounded search to step $depth"
 fi
