@@ -157,3 +157,48 @@ The AND-gate case against the RTL stays open (``equiv-bad-deep`` in ``signoff/pe
 proof that must bring a picture row into scoring to see it gives no answer within 900 s. The
 swap of two record outputs needs a whole pair to reach the output and was proven in 723 s, near
 that budget.
+
+Registers paired by name
+------------------------
+
+The AND-gate case gives no answer against the RTL because the proof in use frees the registers. It has to find the
+relation between them and then show a difference by a run from power-up, and the changed gate (``_4997_``, the
+issue-slot decode) shows only once a picture row is scored. On the placed netlist of the release layout (built from
+``95350b5``) the proof gave no answer in 771 s (2 threads, exit 2), with no relation found between the registers.
+
+Synthesis keeps the RTL's register names, so a proof with the registers paired one to one by name was tried. It
+claims more than the current one, because every register's next state must match its partner's, and the changed gate
+is then a difference at one register input. Making the names meet took a renaming of the reference's registers and
+of the netlist's flops, a rewriting of the reference so that each register stores the complement, as the library's
+flops do, and unknown values for 32 bits that synthesis removed as unused. ``tools/README.rst`` gives the details.
+None of these changes what the reference computes, and the unknown values are free in the proof, so a bit that a
+compared point needed would fail it.
+
+The paired runs used 3 threads on the placed netlist of the release layout, with ``scan_en`` held at 0 and
+``scan_out`` taken off. Their times are those of the proof alone, and the renaming took up to 30 s more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placed netlist
+     - registers paired
+     - registers free (current job)
+   * - unchanged
+     - equivalent, 13 s
+     - equivalent, 22 s (whole run at ``95350b5``)
+   * - ``and_to_or.sed``
+     - no answer (exit 2), 22 s, with the changed gate named
+     - no answer (exit 2), 771 s
+   * - ``swap_outputs.sed``
+     - no answer (exit 2), 17 s
+     - difference proven, 723 s (layout of ``1ae673e``)
+
+The paired proof names the changed gate within seconds, but it does not accept the name pairing as proof of a
+difference at that point, and its search for a run from power-up stops short. No change of its settings gave a
+proven difference. The job was left as it was, so ``make equiv`` and ``make equiv-bad`` are unchanged and the
+AND-gate case stays open in ``signoff/pending``.
+
+What was not done: the paired proof was not put into ``tools/equiv.sh``, and it was not run on the synthesized or
+final netlist with the four changes together. A small design rewritten the same way ends with a proven difference,
+so the part of the real netlist that blocks it (clock gates, SRAM pins or the bits split out of partly removed
+words) is not known.
