@@ -30,7 +30,6 @@ kit_lib=$FLOW_HOME/platforms/asap7/lib/NLDM
 rtl_files=${RTL_FILES:-rtl/ism_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/ism_pkg.sv$' | sort)}
 synth_libs=${SYNTH_LIBS:-$(ls "$views_dir"/*_LVT_SS_aged.lib | sort) $(ls "$views_dir"/*_SLVT_SS_aged.lib | sort)}
 macro_libs=${MACRO_LIBS:-$kit_lib/fakeram_256x64.lib $kit_lib/fakeram7_256x32.lib $kit_lib/fakeram7_64x256.lib}
-sdc_file=${SDC_FILE:-constraints/$top.sdc}
 threads=${THREADS:-8}
 budget=900
 removed_outputs="scan_out"
@@ -40,7 +39,8 @@ removed_outputs="scan_out"
 [ -f "$netlist_in" ] || fail "no netlist $netlist_in"
 [ -z "$edit" ] || [ -f "$edit" ] || fail "no edit script $edit"
 [ -n "$synth_libs" ] || fail "no cell libraries in $views_dir"
-for file in $rtl_files $synth_libs $macro_libs $sdc_file; do
+[ -f tools/equiv_names.pl ] || fail "no tools/equiv_names.pl"
+for file in $rtl_files $synth_libs $macro_libs; do
   [ -f "$file" ] || fail "missing input $file"
 done
 netlist_in=$(realpath "$netlist_in")
@@ -65,18 +65,10 @@ if [[ $netlist_in == *.odb ]]; then
     || fail "the netlist could not be written, see $out/logs/write_netlist.log"
 fi
 
-# Synthesize the RTL again for its stages, which guide the search
-# Synthesis gives the same netlist for the same inputs, so the stages fit a netlist of the flow's own synthesis.
-echo "equiv: synthesizing the RTL with its stages"
-(cd "$root" && SYNTH_DIR=$out/inputs/synth SYNTH_STAGES=$out/inputs/stages TOP=$top LANES=$lanes ISM_MODE=func \
-  RTL_FILES="$rtl_files" SYNTH_LIBS="$synth_libs" MACRO_LIBS="$macro_libs" SDC_FILE=$sdc_file THREADS=$threads \
-  gatesyn tools/synth.tcl) > "$out/logs/synth.log" 2>&1 || fail "synthesis failed, see $out/logs/synth.log"
-[ -f "$out/inputs/stages/ladder.txt" ] || fail "synthesis wrote no stages"
-
 # Write the reference without the scan outputs
 # The RTL ties the scan outputs low and the layout hangs them on the chains, so neither side keeps them.
 echo "equiv: writing the reference"
-ref_options=(--top "$top" --threads "$threads" --findings "$out/inputs/findings.txt" -o "$out/inputs/ref.v")
+ref_options=(--top "$top" --threads "$threads" --findings "$out/inputs/findings.txt" -o "$out/inputs/rtl.v")
 [ -z "$lanes" ] || ref_options+=(-G "LANES=$lanes")
 for lib in $synth_libs $macro_libs; do
   ref_options+=(--lib "$lib")
@@ -100,10 +92,10 @@ PORTS=$removed_outputs perl -0777 -pe '
   for my $port (keys %removed) {
     s{^(\s*)output(\s+\[[0-9:]+\])?\s+\Q$port\E;}{$1wire$2 $port;}m;
   }
-' "$netlist" | sed -E '/^ *[A-Za-z_][A-Za-z0-9_]* +[^ ]+ +\( *\);$/d' > "$out/inputs/netlist.v" \
+' "$netlist" | sed -E '/^ *[A-Za-z_][A-Za-z0-9_]* +[^ ]+ +\( *\);$/d' > "$out/inputs/copy.v" \
   || fail "the netlist could not be copied"
 for port in $removed_outputs; do
-  if grep -qE "^ *output\b.*\b$port;" "$out/inputs/netlist.v"; then
+  if grep -qE "^ *output\b.*\b$port;" "$out/inputs/copy.v"; then
     fail "the netlist copy still has the output $port"
   fi
 done
@@ -111,13 +103,23 @@ done
 # Change the copy as the edit script says
 if [ -n "$edit" ]; then
   echo "equiv: applying $edit to the netlist copy"
-  cp "$out/inputs/netlist.v" "$out/inputs/unchanged.v"
-  sed -i -f "$edit" "$out/inputs/netlist.v" || fail "the edit script failed"
-  changes=$(diff "$out/inputs/unchanged.v" "$out/inputs/netlist.v" | grep -c '^>')
+  cp "$out/inputs/copy.v" "$out/inputs/unchanged.v"
+  sed -i -f "$edit" "$out/inputs/copy.v" || fail "the edit script failed"
+  changes=$(diff "$out/inputs/unchanged.v" "$out/inputs/copy.v" | grep -c '^>')
   rm -f "$out/inputs/unchanged.v"
   [ "$changes" -gt 0 ] || fail "the edit script changed nothing"
   echo "equiv: the edit script changed $changes of the netlist's lines"
 fi
+
+# Pair the registers by name
+# Synthesis keeps the RTL's register names, so each flop has one partner and a changed gate is a difference at the
+# registers it feeds, with no run through the design needed to show it.
+echo "equiv: naming the registers of both sides alike"
+perl tools/equiv_names.pl "$out/inputs/rtl.v" "$out/inputs/ref.v" "$out/inputs/copy.v" "$out/inputs/netlist.v" \
+  > "$out/logs/names.log" 2>&1 || { cat "$out/logs/names.log"; fail "the registers could not be paired by name"; }
+sed 's/^/equiv: /' "$out/logs/names.log"
+cp "$out/inputs/rtl.v.boxes" "$out/inputs/ref.v.boxes"
+rm -f "$out/inputs/copy.v"
 
 # Write the job
 liberty=""
