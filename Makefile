@@ -327,17 +327,11 @@ equiv: $(EQUIV_DB)
 equiv-bad: $(EQUIV_DB)
 	$(EQUIV_RTL) tools/equiv.sh $(EQUIV_PLACED) build/equiv/bad_placed tests/cases/equiv/swap_outputs.sed; \
 	    status=$$?; if [ $$status -ne 1 ]; then echo "equiv-bad: no difference was proven (exit $$status)"; exit 1; fi
+	$(EQUIV_RTL) tools/equiv.sh $(EQUIV_PLACED) build/equiv/bad_gate tests/cases/equiv/and_to_or.sed; \
+	    status=$$?; if [ $$status -ne 1 ]; then echo "equiv-bad: no difference was proven (exit $$status)"; exit 1; fi
 	tools/equiv_layout.sh $(EQUIV_PLACED) $(EQUIV_DB) build/equiv/bad_final tests/cases/equiv/and_to_or.sed; \
 	    status=$$?; if [ $$status -ne 1 ]; then echo "equiv-bad: no difference was proven (exit $$status)"; exit 1; fi
-	@echo "equiv-bad: both proofs found the changed netlists, as they must"
-
-# The first proof with one AND gate turned into OR, which it has not decided within its budget
-# (signoff/pending: equiv-bad-deep); it takes about 15 minutes, so CI leaves it out
-.PHONY: equiv-bad-deep
-equiv-bad-deep: $(EQUIV_DB)
-	$(EQUIV_RTL) tools/equiv.sh $(EQUIV_PLACED) build/equiv/bad_deep tests/cases/equiv/and_to_or.sed; \
-	    status=$$?; if [ $$status -ne 1 ]; then echo "equiv-bad-deep: no difference was proven (exit $$status)"; exit 1; fi
-	@echo "equiv-bad-deep: the check found the changed gate, as it must"
+	@echo "equiv-bad: every proof found the changed netlists, as it must"
 
 # Proofs that the mutants which survive the testbench change no output, and the same checks on planted faults
 # Each proof must pass and each planted fault must be found. The two k-induction proofs take seconds, the proof of
