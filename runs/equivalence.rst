@@ -153,7 +153,7 @@ ended with no answer (exit 2) instead of a proven difference, because the gate c
 partner; with it both changed netlists are proven different. The pass line names what it
 lets off: glitches on clocks and resets, and the power-up of the gate copies.
 
-The AND-gate case against the RTL stays open (``equiv-bad-deep`` in ``signoff/pending``): a
+The AND-gate case against the RTL stayed open (``equiv-bad-deep`` in ``signoff/pending``, closed in the next section): a
 proof that must bring a picture row into scoring to see it gives no answer within 900 s. The
 swap of two record outputs needs a whole pair to reach the output and was proven in 723 s, near
 that budget.
@@ -161,44 +161,51 @@ that budget.
 Registers paired by name
 ------------------------
 
-The AND-gate case gives no answer against the RTL because the proof in use frees the registers. It has to find the
+The AND-gate case gave no answer against the RTL because that proof freed the registers. It had to find the
 relation between them and then show a difference by a run from power-up, and the changed gate (``_4997_``, the
 issue-slot decode) shows only once a picture row is scored. On the placed netlist of the release layout (built from
-``95350b5``) the proof gave no answer in 771 s (2 threads, exit 2), with no relation found between the registers.
+``95350b5``) it gave no answer in 771 s (2 threads, exit 2), with no relation found between the registers.
 
-Synthesis keeps the RTL's register names, so a proof with the registers paired one to one by name was tried. It
-claims more than the current one, because every register's next state must match its partner's, and the changed gate
-is then a difference at one register input. Making the names meet took a renaming of the reference's registers and
-of the netlist's flops, a rewriting of the reference so that each register stores the complement, as the library's
-flops do, and unknown values for 32 bits that synthesis removed as unused. ``tools/README.rst`` gives the details.
-None of these changes what the reference computes, and the unknown values are free in the proof, so a bit that a
-compared point needed would fail it.
+Synthesis keeps the RTL's register names, so the proof now pairs the registers one to one by name. It claims more
+than before, because every register's next state must equal its partner's in every state, and the changed gate is
+then a difference at the registers and SRAM pins that it feeds, found without any run. Making the names meet takes
+a renaming of the reference's registers and of the netlist's flops, a rewriting of the reference so that each
+register stores the complement, as the library's flops do, and unknown values for the 32 bits that synthesis
+removed as unused (``tools/README.rst`` gives the details). None of these changes what the reference computes, and
+the unknown values are free in the proof, so a bit that a compared point needed would fail it. Unknown values of the
+reference stay free, ``scan_en`` is held at 0 and ``scan_out`` is taken off, as before.
 
-The paired runs used 3 threads on the placed netlist of the release layout, with ``scan_en`` held at 0 and
-``scan_out`` taken off. Their times are those of the proof alone, and the renaming took up to 30 s more.
+Runs of ``tools/equiv.sh`` with 3 threads on a copy of the release layout, with the script, job and renaming of commit
+``22f789a`` (run from copies of these files just before the commit):
 
 .. list-table::
    :header-rows: 1
 
-   * - placed netlist
+   * - netlist
      - registers paired
-     - registers free (current job)
-   * - unchanged
-     - equivalent, 13 s
+     - registers free (previous job)
+   * - placed
+     - equivalent, 43 s
      - equivalent, 22 s (whole run at ``95350b5``)
-   * - ``and_to_or.sed``
-     - no answer (exit 2), 22 s, with the changed gate named
+   * - placed, ``and_to_or.sed``
+     - difference proven (exit 1), 31 s
      - no answer (exit 2), 771 s
-   * - ``swap_outputs.sed``
-     - no answer (exit 2), 17 s
+   * - placed, ``swap_outputs.sed``
+     - difference proven (exit 1), 33 s
      - difference proven, 723 s (layout of ``1ae673e``)
+   * - synthesized
+     - equivalent, 22 s
+     - equivalent, 35 s (``d445843``)
 
-The paired proof names the changed gate within seconds, but it does not accept the name pairing as proof of a
-difference at that point, and its search for a run from power-up stops short. No change of its settings gave a
-proven difference. The job was left as it was, so ``make equiv`` and ``make equiv-bad`` are unchanged and the
-AND-gate case stays open in ``signoff/pending``.
+The proof itself takes 6 to 15 s of these times, and the rest goes to writing the netlist, the reference and the
+renamed copies. ``make equiv-bad`` now runs the proof against the RTL on both changed netlists, and the AND-gate row
+is gone from ``signoff/pending``. CI gains about 30 s for the new case and loses about 11 minutes on the swapped
+outputs.
 
-What was not done: the paired proof was not put into ``tools/equiv.sh``, and it was not run on the synthesized or
-final netlist with the four changes together. A small design rewritten the same way ends with a proven difference,
-so the part of the real netlist that blocks it (clock gates, SRAM pins or the bits split out of partly removed
-words) is not known.
+Along the way, pairing with the registers as written failed in three ways, each with no answer: no register paired
+by name while the reference's registers carried numbers, unrelated registers were merged when the complement was
+allowed instead of rewritten, and a difference was not taken as proven while one-bit registers drove one-bit wires.
+
+What was not run: ``make equiv`` and ``make equiv-bad`` as make targets (the runs above called the script with the
+Makefile's settings on a copy of the release layout), the final netlist through the layout proof again, and the
+proof on a layout of a later commit.
