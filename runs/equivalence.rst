@@ -206,6 +206,9 @@ Along the way, pairing with the registers as written failed in three ways, each 
 by name while the reference's registers carried numbers, unrelated registers were merged when the complement was
 allowed instead of rewritten, and a difference was not taken as proven while one-bit registers drove one-bit wires.
 
-What was not run: ``make equiv`` and ``make equiv-bad`` as make targets (the runs above called the script with the
-Makefile's settings on a copy of the release layout), the final netlist through the layout proof again, and the
-proof on a layout of a later commit.
+The layout proof, unchanged, was run on the same layout too: the final netlist equals the placed one (5 s), and
+``and_to_or.sed`` in the final netlist is proven different (7 s). Every command of ``make equiv`` and ``make
+equiv-bad`` was thus run on this layout, with the Makefile's settings.
+
+What was not run: the two targets through make itself, since the runs above used a copy of the release layout
+outside the build folder, and the proof on a layout of a later commit.
