@@ -334,8 +334,8 @@ equiv-bad: $(EQUIV_DB)
 	@echo "equiv-bad: every proof found the changed netlists, as it must"
 
 # Proofs that the mutants which survive the testbench change no output, and the same checks on planted faults
-# Each proof must pass and each planted fault must be found. The two k-induction proofs take seconds, the proof of
-# the queue flags can take many minutes (PROOF_LIMIT, 900 s), so CI leaves the target out.
+# Each proof must pass and each planted fault must be found. The proofs take seconds and the planted faults of the
+# queue and the own vectors a few minutes each, about six minutes in all; CI leaves the target out.
 MUTANT_CASES := tests/cases/mutants
 MUTANT_OUT ?= build/mutants
 MUTANT_PROOFS := ended left own
