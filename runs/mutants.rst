@@ -36,11 +36,11 @@ the design:
 Three mutants still survive. None of them changes a port in any run, and the sections below
 give what was proven about each.
 
-* ``own_done`` stuck at 1 (``ism_candgen``, survivor 18): no proof within its limit, and no run
+* ``own_done`` stuck at 1 (``ism_candgen``, survivor 18): proven to change nothing, and no run
   reaches the state in which it acts;
 * ``upd_ended`` bit 0 stuck at 1 (``ism_context``, survivor 19): proven to change nothing;
-* ``push`` inverted for ``next_has_left`` (``ism_consolidate``, survivor 97, control draw): no
-  proof within its limit.
+* ``push`` inverted for ``next_has_left`` (``ism_consolidate``, survivor 97, control draw): proven
+  to change nothing.
 
 The earlier reading of ``own_done``, that a stall could let a fetched pair start up to two
 cycles early, does not hold for the design as it is. The section below gives the reason.
@@ -88,51 +88,102 @@ the first two, and the third is the case above. For the whole block it finds no 
 between the registers in 541 to 859 s.
 
 The mutants are therefore argued by properties of the unmutated design, proven with
-SymbiYosys (``abc pdr``) on the whole block with the SRAMs as free black boxes and the FIFO's
-decoder side cut (``tests/cases/mutants/props.sby``). Each property says that the mutated
-logic only ever writes the value that the design writes anyway:
+SymbiYosys on the whole block with the SRAMs as free black boxes and the FIFO's decoder side
+cut (``tests/cases/mutants/props.sby``). Each property says that the mutated logic only ever
+writes the value that the design writes anyway. The only assumption is that both resets are
+held for the first six cycles, after which they are free.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - property
+     - engine
      - result
      - planted fault, which must fail
    * - ``upd_ended``
      - a picture end for a queue entry other than 0 finds entry 0 ended
-     - proven, 11 s (72 s on a loaded machine)
+     - property directed reachability
+     - proven, 5 s
      - ``index_kept.sed``, the entry being received keeps its index when the queue pops: found
-       by bounded search at step 80 in 282 s; the unbounded engine found nothing in 900 s
+       at step 79 in 87 s
    * - ``next_has_left``
      - at each median, the flag as the mutant loads it equals the flag as written
-     - no answer in 900 s
-     - ``column_moving.sed``, consolidation sees the column of the position being issued: not
-       found in 900 s by the unbounded engine; it needs the second pair of a row, some 270
-       steps, beyond the bounded search
+     - k-induction, depth 10, with lemmas
+     - proven, 3 s
+     - ``left_inverted.sed``, the left neighbour is taken for the first pair of a row only:
+       found at step 29 in 5 s
    * - ``own_done``
      - the six scaled reference vectors are never in before the own vectors
-     - no answer in 1,800 s
-     - none written
+     - k-induction, depth 10, with lemmas
+     - proven, 2 s
+     - ``own_late.sed``, the own vectors are read only while no pair is being issued: found at
+       step 79 in 238 s
 
-``upd_ended`` is thereby shown to change nothing, and its property is seen to fail on a planted
-fault, so the proof is not vacuous. ``own_done`` and ``next_has_left`` stay listed as
-weaknesses: the argument above and the runs say that they change nothing, but no proof has
-finished, and the ``next_has_left`` property has not been seen to fail on its planted fault.
-Planted faults are searched to step 100 by ``scripts/mutant_props.sh`` (``FAULT_DEPTH``),
-because the context memory's default sweep alone takes 64 cycles after each reset.
+Neither of the two properties was inductive alone. Property directed reachability had not closed
+them on the whole block (1,800 s and 900 s). With the planner cut as below it proved the left
+property in 904 s and gave no answer on the own property in 25 minutes. Both rest on the fixed distance between a pair's last position
+and the events that follow it, so ``props.sv`` states that distance as lemmas, which are proven
+together with the property. Each lemma is inductive over one scoring cycle, which matters
+because a stall repeats a state for any number of cycles.
 
-``make mutant-proofs`` runs the three proofs, the two planted faults and the equivalence check
+.. list-table::
+   :header-rows: 1
+
+   * - lemma
+     - statement
+   * - ``marks_early``, ``one_mark``
+     - mark m of a pair's last position (four stages, three lane delays, two reduction steps,
+       the decision and the decided-row write) is seen only while the next pair has issued at
+       most m positions, and at most one mark is in flight
+   * - ``in_flight``
+     - the pairs in flight are the pair being issued, once it has passed position 0, plus the
+       pair whose decision is still marked
+   * - ``vote_wait``, ``vote_early``, ``record_early``
+     - a picture record, and every record entering the formatter, falls within the first 13
+       positions of a pair or while none is issued
+   * - ``room_kept``
+     - while scoring runs, the output buffer holds at most 120 records with the one being
+       written, so scoring stops only in the cycle after a record enters
+   * - ``own_fetching``, ``own_late_in_pair``
+     - an own read waits only in the fetch state, and only from position 43 of a pair on
+   * - ``own_not_held``, ``own_soon``, ``own_second``, ``own_arrives``, ``own_counted``
+     - a stall never holds the own read, which therefore ends within two cycles of the fetch,
+       while the scaled vectors need eleven
+   * - ``reads_counted``, ``reads_idle``
+     - the scaled count plus the reads in flight equals the reads issued, and all six are done
+       outside the fetch state
+   * - ``median_early``, ``flag_kept``, ``shadow_kept``, ``pushed_phase``
+     - the median of a pair fires by its position 10, before the next pair can replace the
+       pair column, and both flags then equal the column's test
+   * - ``phase_first`` to ``fresh_done``
+     - the reads of the decided row above end by position 4, held back at most once by the
+       decided-row write, and their data are taken by position 6
+
+For these two tasks the planner's view of the queue head, the window bank tags and the
+reference store is cut, so that it may start rows, pairs and picture ends in any cycle. That
+only adds behaviour, so the proofs hold for the design, and the planted faults are reached in a
+short bounded search. The proofs were also run without those cuts and passed in 4 s and 3 s
+(outside the target). Planted faults are searched with the property alone, without the lemmas,
+to step 100 by ``scripts/mutant_props.sh`` (``FAULT_DEPTH``).
+
+``column_moving.sed``, the earlier planted fault for ``next_has_left`` (consolidation sees the
+column of the position being issued), is not found: it needs the first pair of a second row,
+and the bounded search reached step 115 in 49 minutes without a counterexample. It stays in
+``tests/cases/mutants`` as a listed miss and is left out of the target.
+
+The ``upd_ended`` proof, which took 11 s on the files of commit ``e6d3080``, gave no answer
+within 300 s on the files of commit ``527711d`` (RTL and proof files unchanged since) and within
+900 s in a run of the target. Its task now lets the queue pop in any cycle, which again only
+adds behaviour and takes the planner and the window out of its cone, and it is proven in 5 s.
+
+``make mutant-proofs`` runs the three proofs, the three planted faults and the equivalence check
 on ``tests/cases/mutants/left_valid.sed`` (a planted fault in ``ism_consolidate``, found as a
-difference at frame 10 in 14 s). Its parts were run one at a time as above; the target
-itself was run only with the ``upd_ended`` proof and the equivalence check, which passed in
-90 s. Whole, it fails while two proofs give no answer and the ``next_has_left`` fault is not
-found, and with each proof stopped at 900 s it should take about 50 minutes, so CI leaves it
-out. ``signoff/pending`` lists it as ``mutant-proofs``.
-
-The runs above used the RTL of commit ``d445843``, unchanged since, the bench of commit
-``51b3f88``, the equivalence script of commit ``9f8a70d`` and the proof files of commit
-``e6d3080``, with the bounded search for planted faults of commit ``6b2b866``.
+difference at frame 10 in 15 s). ``MUTANT_OUT`` names its output folder. The k-induction proofs,
+the lemmas and the new planted faults are in commit ``ce6503a`` and the free queue pops in commit
+``315b045``, on the RTL of commit ``d445843``, unchanged since. The table gives the figures of
+``make mutant-proofs THREADS=2`` at commit ``315b045``, which passed in 5 minutes 55 seconds. CI does
+not run the target.
 
 Mutant score after the new check
 --------------------------------
