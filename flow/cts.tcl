@@ -387,40 +387,12 @@ proc arrival_span {pins} {
     list [lindex $arrivals 0] [lindex $arrivals end]
 }
 
-# Largest slew at the loads of a net
-proc load_slew {net} {
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-    return $worst
-}
-
 # Size up the tree's drivers whose loads' slew misses the aim
 # The tree builder aims at the clock limit at the registers only, and left single nets inside the tree at up to
 # 46 ps of clock transition at SS_aged after routing (a gate copy's ICGx1 driving a BUFx24, which drove eleven
 # cluster buffers over 45 um). Each net behind a tap whose loads' slew exceeds the aim of the taps gets its driver
 # one size up, and where the driver is already the largest, the driver ahead of it, until no net is over or no
 # size is left. The taps themselves are sized with the balancing below.
-set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
-set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
-proc size_up {inst} {
-    if {[$inst isDoNotTouch] || [$inst getPlacementStatus] eq "FIRM"} {
-        return 0
-    }
-    if {![regexp {^(BUFx[0-9a-z]+|ICGx[0-9]+)_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> size flavour]} {
-        return 0
-    }
-    set ladder [expr {[string match ICG* $size] ? $::gate_sizes : $::buffer_sizes}]
-    set index [lsearch -exact $ladder $size]
-    if {$index < 0 || $index == [llength $ladder] - 1} {
-        return 0
-    }
-    $inst swapMaster [$::db findMaster [lindex $ladder [expr {$index + 1}]]_$flavour]
-    return 1
-}
 proc tree_nets {net} {
     set found {}
     foreach iterm [$net getITerms] {

@@ -42,16 +42,33 @@ proc limit_report {} {
 }
 
 # Count the limit misses off the clock pins
-# Clock pins, whose limit is 45 ps, are left to the clock stage, whose own report judges them.
+# Clock pins, whose limit is 45 ps, are judged with the clock tree's nets below.
 set limits [limit_report]
 set limit_misses [regexp -all -line {^\S+[ \t]+(?!45\.00[ \t])\S+[ \t].*VIOLATED} $limits]
 puts "eco: round $round, setup $setup ps, hold $hold ps, $limit_misses slew or capacitance misses"
-if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && $limit_misses == 0} {
+
+# Find the clock nets whose loads come near the clock limit
+# The clock stage sizes the tree on estimated wires. On the routed wires a gate copy's first net, which detoured
+# through an SRAM channel, reached 66 ps, so the rounds hold the tree's nets to the limit less 1 ps as well.
+set clock_aim [expr {$clock_slew_target - 1}]
+set slow_clock_nets {}
+foreach net [clock_tree_nets] {
+    if {[load_slew $net] > $clock_aim} {
+        lappend slow_clock_nets $net
+    }
+}
+puts "eco: round $round, [llength $slow_clock_nets] clock nets over $clock_aim ps"
+set drc_file [expr {$round == 1 ? "$build_dir/route/drc.rpt" : "$out_dir/drc.rpt"}]
+set drc_left [drc_count $drc_file]
+if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && $limit_misses == 0 && $drc_left == 0 &&
+    [llength $slow_clock_nets] == 0} {
     note $out_dir/summary.rpt "round $round clean"
-    set drc_file [expr {$round == 1 ? "$build_dir/route/drc.rpt" : "$out_dir/drc.rpt"}]
-    note $out_dir/summary.rpt "router violations [drc_count $drc_file]"
+    note $out_dir/summary.rpt "router violations $drc_left"
     puts "eco: round $round clean"
     exit
+}
+if {$drc_left} {
+    puts "eco: round $round, $drc_left router violations to clear"
 }
 
 # Free the scan enable tree for repair
@@ -111,6 +128,18 @@ proc repair_limits {} {
 }
 
 global_route -start_incremental
+set sized 0
+foreach net $slow_clock_nets {
+    set driver [[$net getFirstOutput] getInst]
+    if {![size_up $driver 1]} {
+        set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+        set feed [[$input getNet] getFirstOutput]
+        if {$feed eq "NULL" || ![size_up [set driver [$feed getInst]] 1]} continue
+    }
+    $driver setPlacementStatus PLACED
+    incr sized
+}
+puts "eco: round $round, $sized clock drivers sized up"
 if {$round > 1} {
     puts "eco: round $round, [upsize_slow_drivers] drivers sized up"
 }
@@ -127,6 +156,7 @@ if {$round == 1} {
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $out_dir/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+clear_violations $out_dir/drc.rpt
 note $out_dir/summary.rpt "router violations [drc_count $out_dir/drc.rpt]"
 note $out_dir/summary.rpt "antenna violations [check_antennas -report_file $out_dir/antenna.rpt]"
 global_connect

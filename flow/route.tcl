@@ -52,6 +52,7 @@ note $out_dir/summary.rpt "antenna violations on global routes [check_antennas -
 
 # Route in detail
 detailed_route -output_drc $out_dir/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+clear_violations $out_dir/drc.rpt
 note $out_dir/summary.rpt "router violations [drc_count $out_dir/drc.rpt]"
 note $out_dir/summary.rpt "antenna violations [check_antennas -report_file $out_dir/antenna.rpt]"
 global_connect

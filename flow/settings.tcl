@@ -215,6 +215,91 @@ proc drc_count {file} {
     return $count
 }
 
+# Move the cells at the router's last violations apart and route again
+# An OAI31xp67 abutting a scan flop's west edge left its A1 pin without a legal M2 access beside the flop's M2
+# pins, and the router stopped with end-of-line markers there that routing the net again did not clear. Each cell
+# named in the markers gets a free site on both sides, and the nets of the moved cells are routed again.
+proc clear_violations {drc_file} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= 3 && [drc_count $drc_file] > 0} {incr attempt} {
+        set handle [open $drc_file]
+        set text [read $handle]
+        close $handle
+        set cells {}
+        foreach {all name} [regexp -all -inline {inst:(\S+)} $text] {
+            set inst [$block findInst [string map {\\ ""} $name]]
+            if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
+                lappend cells [get_cells [$inst getName]]
+            }
+        }
+        if {![llength $cells]} break
+        global_route -start_incremental
+        set_placement_padding -instances [lsort -unique $cells] -left 1 -right 1
+        detailed_placement
+        global_route -end_incremental
+        detailed_route -output_drc $drc_file -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+        puts "clear_violations: [llength [lsort -unique $cells]] cells set apart, [drc_count $drc_file] router violations left"
+    }
+}
+
+# Largest slew at the loads of a net
+proc load_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+# Size a clock buffer or clock gate one step up, unless it is held or the largest
+set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+proc size_up {inst {held_too 0}} {
+    if {!$held_too && ([$inst isDoNotTouch] || [$inst getPlacementStatus] eq "FIRM")} {
+        return 0
+    }
+    if {![regexp {^(BUFx[0-9a-z]+|ICGx[0-9]+)_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> size flavour]} {
+        return 0
+    }
+    set ladder [expr {[string match ICG* $size] ? $::gate_sizes : $::buffer_sizes}]
+    set index [lsearch -exact $ladder $size]
+    if {$index < 0 || $index == [llength $ladder] - 1} {
+        return 0
+    }
+    set keep [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$index + 1}]]_$flavour]
+    $inst setDoNotTouch $keep
+    return 1
+}
+
+# Nets of the clock trees, below the ports' own nets
+proc clock_tree_nets {} {
+    set block [ord::get_db_block]
+    set found {}
+    set nets [lmap port {core_clk dec_clk} {[$block findBTerm $port] getNet}]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match BUF* $master]} {
+                    lappend next [[$inst findITerm Y] getNet]
+                } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                    lappend next [[$inst findITerm GCLK] getNet]
+                }
+            }
+        }
+        lappend found {*}$next
+        set nets $next
+    }
+    return $found
+}
+
 # Worst slack over the loaded corners, max for setup and min for hold
 proc worst_slack_value {side} {
     with_output_to_variable text {report_worst_slack -$side -digits 3}
