@@ -335,7 +335,7 @@ equiv-bad: $(EQUIV_DB)
 
 # Proofs that the mutants which survive the testbench change no output, and the same checks on planted faults
 # Each proof must pass and each planted fault must be found. The proofs take seconds and the planted faults of the
-# queue and the own vectors a few minutes each, about six minutes in all; CI leaves the target out.
+# queue and the own vectors a few minutes each, about six minutes in all.
 MUTANT_CASES := tests/cases/mutants
 MUTANT_OUT ?= build/mutants
 MUTANT_PROOFS := ended left own
@@ -366,6 +366,7 @@ ci:
 	$(MAKE) place check check-bad final clocks clocks-bad gate gate-bad xcheck-netlist scan scan-bad handoff
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/place/placed.def --out build/signoff/early_placed
 	$(MAKE) equiv equiv-bad
+	$(MAKE) mutant-proofs
 
 # Whole sign-off on the design rebuilt to GDS, with the project's own checks
 # The own checks keep going past a failure, and the sign-off command runs after them all, so that one run shows
