@@ -268,10 +268,9 @@ worst clock transition, the Vt shares, and the clock wire length on each layer f
 the leaf clusters and ``dec_clk``, in ``build/mesarthim_ism/final/clock_CORNER.rpt``. The trunk
 is the port net and the nets of the trunk buffers above the taps.
 
-The block misses its 45 ps clock transition limit inside the tree: 54.0 ps at ``SS_aged`` at
-the first buffer behind one lane's clock gate copy, and 49.8 ps at the inputs of the trunk's two
-centre buffers. It is listed as open (``clocks-transition``). The sign-off command's clock
-check, which holds the registers' clock pins to 60 ps at ``TT``, passes.
+The block meets its 45 ps clock transition limit at every pin of both trees: 42.4 ps at
+``SS_aged``, at a cluster buffer behind the candidate generator's clock gate copy. The sign-off
+command's clock check, which holds the registers' clock pins to 60 ps at ``TT``, passes too.
 
 The report fails when a trunk net has more than 4.0 um of wire below M6, because there a
 trunk net should only reach its pins. Three kinds of net set that allowance.
@@ -309,7 +308,7 @@ What the block does not check
 Figures of the layout
 ---------------------
 
-These figures come from the whole run of ``make signoff`` at commit ``95350b5`` (sign-off run
+These figures come from the whole run of ``make signoff`` at commit ``c2c1fa3`` (sign-off run
 ``whole``, ``runs/signoff.rst``), its clock reports and its ``handoff-timing`` step
 (``runs/handoff.rst``).
 
@@ -323,17 +322,17 @@ These figures come from the whole run of ``make signoff`` at commit ``95350b5`` 
    * - supply pins on M9
      - 13 a rail, on straps 1.6 um wide at a 21.6 um pitch
    * - power on the workload at ``TT``
-     - 173.3 mW, about 250 mA at 0.7 V (estimate)
+     - 173.6 mW, about 250 mA at 0.7 V (estimate)
    * - static IR drop
-     - 1.58% on VDD and 1.29% on VSS against 2.5% (estimate)
+     - 1.50% on VDD and 1.26% on VSS against 2.5% (estimate)
    * - sign-off slack
-     - setup +15.8 ps at ``SS_aged``, hold +9.3 ps at ``FF``
+     - setup +3.7 ps at ``SS_aged``, hold +8.2 ps at ``FF``
    * - ``core_clk`` trunk below M6
-     - 27.6 um in all, at most 2.4 um on one net
+     - 41.9 um in all, at most 3.3 um on one net
    * - largest model difference, ``rec_tready`` hold
-     - +5.4, +5.4, +3.4 and +2.4 ps at ``SS_aged``, ``SS``, ``TT`` and ``FF``
+     - +5.2, +5.3, +3.3 and +2.4 ps at ``SS_aged``, ``SS``, ``TT`` and ``FF``
    * - largest model difference elsewhere
-     - 0.7 ps
+     - 0.7 ps (``ref_tready`` late clock to output at ``SS_aged``)
 
 .. list-table::
    :header-rows: 1
@@ -345,29 +344,29 @@ These figures come from the whole run of ``make signoff`` at commit ``95350b5`` 
      - ``dec_clk`` clock tree delay
      - slack of the reset bound, ``dec_rst_n`` / ``core_rst_n``
    * - ``SS_aged``
-     - 295.3 ps
-     - 260.2 to 338.8 ps
-     - 161.9 ps
-     - 146.6 to 185.5 ps
-     - 921.8 / 911.5 ps
+     - 315.1 ps
+     - 294.9 to 372.1 ps
+     - 164.4 ps
+     - 146.8 to 191.2 ps
+     - 924.5 / 911.7 ps
    * - ``SS``
-     - 278.4 ps
-     - 244.7 to 318.8 ps
-     - 152.2 ps
-     - 137.7 to 174.2 ps
-     - 922.9 / 913.1 ps
+     - 296.6 ps
+     - 277.6 to 349.7 ps
+     - 154.5 ps
+     - 137.9 to 179.7 ps
+     - 925.5 / 913.2 ps
    * - ``TT``
-     - 221.8 ps
-     - 190.6 to 252.8 ps
-     - 118.1 ps
-     - 106.6 to 133.4 ps
-     - 932.3 / 924.7 ps
+     - 236.1 ps
+     - 221.1 to 268.6 ps
+     - 120.0 ps
+     - 106.9 to 138.4 ps
+     - 933.6 / 924.8 ps
    * - ``FF``
-     - 192.4 ps
-     - 161.1 to 220.8 ps
-     - 100.2 ps
-     - 89.9 to 112.2 ps
-     - 937.8 / 930.9 ps
+     - 205.0 ps
+     - 190.1 to 228.0 ps
+     - 102.0 ps
+     - 90.2 to 117.4 ps
+     - 938.5 / 931.1 ps
 
 The mean arrival is taken from the clock pin, with the block's derates, over every register
 but the SRAMs. Sign-off's means are a few ps larger, because its constraints put a

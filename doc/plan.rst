@@ -350,11 +350,13 @@ reference SRAMs, at the top of their pin edges (y 177.8), about 296 um from the 
 farthest registers are the ``ref_`` port registers at the north corners, about 325 um away.
 On the first outline the farthest sinks were about 340 um from the pin, and the tree reached
 every sink with 285.7 ps of insertion at ``SS_aged`` (whole sign-off of commit ``0d6c815``),
-so the same trunk design is expected to leave about 80 ps under the 380 ps cap. On routed M6
-and M7 wire an 88 um run stays within the 45 ps clock transition (31 ps on M7), so the climb
-to the core's centre needs no buffer between; the first outline's 97 um climb had none
-either. The estimates before routing price clock wire at M5's values (about 92 ps over the same
-run); the trunk is placed by script and sized on those, so the routed slew comes out lower. The nearest macro clock pins (the
+so the same trunk design was expected to leave about 80 ps under the 380 ps cap. The routed
+climb did not meet that estimate: on the kit's extraction, 100 um of M7 spine driving both
+centre buffers came out at 1.5 kOhm and 14 fF, and 49.8 ps of clock transition at their inputs
+at ``SS_aged``. The spine is therefore repeated once, by a BUFx24 just above the window SRAMs
+(88 um from the root, with one load), which drives the centre buffers over 13 um. That stage
+and the gate copies' own buffers bring insertion to 371.6 ps at ``SS_aged`` (``runs/clock_tree.rst``),
+8.4 ps under the cap, so a later change that lengthens the tree must find its time elsewhere. The nearest macro clock pins (the
 spine's lower level, from about 45 um) are brought to the common arrival by the leaf clusters'
 balance, as on the first outline.
 

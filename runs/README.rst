@@ -210,3 +210,53 @@ The records beside this file give the paths, the diagnosis and what followed.
      - 0
      - 13,150
      - ``signoff.rst``
+   * - clock tree fixes with the spine at 160 nm (working tree, dropped)
+     - after ``527711d``
+     - final, flow timing
+     - +6.5 (flow)
+     - 0
+     - +9.9 (flow)
+     - 0
+     - 
+     - 
+     - ``clock_tree.rst``: 48.0 ps clock transition at the centre buffers
+   * - spine repeated above the window SRAMs
+     - ``ab9a93a``
+     - final, flow timing
+     - +3.5 (flow)
+     - 0
+     - +8.2 (flow)
+     - 0
+     - 5 (router)
+     - 
+     - ``clock_tree.rst``: 42.4 ps clock transition
+   * - whole sign-off after the clock fix (``make signoff``, fresh clone)
+     - ``4e311a2``
+     - sign-off
+     - +3.4 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 0
+     - 7 (routing)
+     - 13,397
+     - ``signoff.rst``, ``route.rst``: failed routing only
+   * - free site beside every ``OAI31xp67`` (working tree, dropped)
+     - after ``4e311a2``
+     - final, clock report
+     - +6.7 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0
+     - 0
+     - 
+     - ``clock_tree.rst``: tree reshuffled, 66.0 ps clock transition
+   * - whole sign-off, cells at router markers set apart (SIGNOFF PASS, every own check, recorded)
+     - ``c2c1fa3``
+     - sign-off
+     - +3.7 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 0
+     - 0
+     - 13,397
+     - ``signoff.rst``; ``make signoff`` exit 0

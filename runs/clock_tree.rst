@@ -105,16 +105,21 @@ These figures are the project's own report; the sign-off command's clock check i
 The tree at the 3:2 outline
 ---------------------------
 
-Run: the clock reports of ``make signoff`` in a fresh clone of commit ``95350b5``
-(``make clocks``, one corner a session, on the final database and sign-off's extraction).
+Run: the clock reports of ``make signoff`` in a fresh clone of commit ``c2c1fa3``
+(``make clocks``, one corner a session, on the final database and sign-off's extraction). The
+same figures came from ``make final clocks THREADS=8`` in the working tree at that commit.
 
-The tree was rebuilt for the lower floorplan. The H-tree's cuts now follow the sinks, halving
-them by count at the median, west and east, then south and north, then inner and outer
-columns, because most registers stand in the lane strip and a tap grid over the core left
-taps with a few sinks beside taps with 1,500. Each clock gate whose registers spread over more
-than 50 um is copied, one copy a group, and a gate whose registers come early gets up to three
-delay buffers ahead of it. The SRAMs' clock pins hang on the nearest tap. After the tree, the
-scan chains are ordered by clock leaf (``runs/repair_area.rst``).
+The tree was rebuilt for the lower floorplan. The H-tree's cuts follow the sinks, halving them
+by count at the median, west and east, then south and north, then inner and outer columns,
+because most registers stand in the lane strip and a tap grid over the core left taps with a
+few sinks beside taps with 1,500. Each clock gate whose registers spread over more than 50 um
+is copied, one copy a group, and the gate itself moves to the centre of the first group. A gate
+whose registers come early gets up to three delay buffers ahead of it. The SRAMs' clock pins
+hang on the nearest tap. The spine from the pin is repeated once, just above the window SRAMs.
+After the tree is built, every net inside it whose loads' slew exceeds 36 ps on estimated
+wires gets its driver one size up, and the ECO rounds do the same on the extracted wires for
+any clock net over 44 ps. After the tree, the scan chains are ordered by clock leaf
+(``runs/repair_area.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -125,34 +130,96 @@ scan chains are ordered by clock leaf (``runs/repair_area.rst``).
      - ``dec_clk`` insertion
      - worst clock transition
    * - ``SS_aged``
-     - 295.5 to 347.5 ps
-     - 51.9 ps
-     - 175.2 to 193.5 ps
-     - 54.0 ps (FAIL)
+     - 329.4 to 371.6 ps
+     - 42.2 ps
+     - 175.4 to 199.3 ps
+     - 42.4 ps
    * - ``SS``
-     - 278.0 to 327.6 ps
-     - 49.6 ps
-     - 164.5 to 181.8 ps
-     - 53.5 ps (FAIL)
+     - 310.4 to 349.4 ps
+     - 39.0 ps
+     - 164.8 to 187.3 ps
+     - 41.7 ps
    * - ``TT``
-     - 214.5 to 255.2 ps
-     - 40.8 ps
-     - 125.4 to 140.0 ps
-     - 50.6 ps (FAIL)
+     - 246.8 to 273.9 ps
+     - 27.1 ps
+     - 125.7 to 145.0 ps
+     - 36.2 ps
    * - ``FF``
-     - 180.0 to 224.4 ps
-     - 44.4 ps
-     - 104.6 to 118.4 ps
-     - 50.0 ps (FAIL)
+     - 211.7 to 235.4 ps
+     - 23.7 ps
+     - 104.8 to 123.4 ps
+     - 34.5 ps
 
 The 10,873 ``core_clk`` sinks include the 31 SRAM clock pins. Insertion at ``SS_aged`` is
-347.5 ps against the 380 ps limit, and skew 51.9 ps against 60 ps. The 1,350 clock tree cells
-are all LVT or SLVT, and SLVT is 26.3% of the cells. The trunk has 27.6 um of wire below M6
-in all, at most 2.4 um on one net, within the 4.0 um that pin access takes.
+371.6 ps against the 380 ps limit, and skew 42.2 ps against 60 ps. The 1,361 clock tree cells
+are all LVT or SLVT, and SLVT is 23.9% of the cells. The trunk has 41.9 um of wire below M6 in
+all, at most 3.3 um on one net, within the 4.0 um that pin access takes.
 
-The clock transition fails. The worst pin is the first tree buffer behind a lane's clock gate
-copy (``clkbuf_1_0__f_u_lane_12___0187_``, 54.0 ps at ``SS_aged``), which an ``ICGx1`` drives
-over about 20 um, and the next are the inputs of the trunk's two centre buffers (49.8 ps), which
-the root drives over about 90 um of spine. The two fixes tried are in ``signoff.rst``; the miss
-stays in ``signoff/pending`` as ``clocks-transition``. Sign-off's own clock check, which holds
-the registers' clock pins to 60 ps at the typical corner, passed.
+Clock transition
+~~~~~~~~~~~~~~~~
+
+The signed-off layout of commit ``95350b5`` missed the 45 ps clock transition inside the tree.
+Its final database was read again, one tree pin at a time, and the misses had three causes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seen at ``SS_aged``
+     - cause
+     - fix
+   * - 54.0 ps at ``clkbuf_1_0__f_u_lane_12___0187_/A``, 51.3 and 48.9 ps in two other lanes
+     - the lane gate kept its placed position near the centre of all its registers, its copies
+       took the other groups, and the tree builder's first buffer, which stands at the gate,
+       drove the first group over about 100 um
+     - the gate moves to the centre of its own group, as its copies do
+   * - 49.8 ps at both centre buffers' inputs
+     - the root drove them over 100 um of M7 spine, 1.5 kOhm and 14 fF extracted
+     - one BUFx24 where the spine leaves the window SRAMs, 88 um from the root, which then
+       drives the centre buffers over 13 um
+   * - 45.7 ps at a gate copy's cluster buffers
+     - an ``ICGx1`` drove a BUFx24, which drove eleven cluster buffers over 45 um
+     - drivers inside the tree sized up, one size a round, until their loads are within 36 ps
+       on estimated wires (32 drivers in six rounds, three nets left over the aim)
+   * - 52.2 ps at a gate copy's ``ENA`` pin
+     - the report counted a clock gate's enable pins, which are data pins under the 70 ps limit
+     - the report counts only a gate's ``CLK`` and ``GCLK`` pins
+
+Two other fixes were tried. The spine routed at 160 nm, the kit's next width on M6 and M7,
+came out at 48.0 ps, because the kit's extraction rules give the wide wire the resistance of
+the narrow one (1,253 Ohm over the 100 um run, both times); it was dropped. A placement with a
+free site kept beside every ``OAI31xp67`` (see ``route.rst``) reshuffled the tree: one gate
+copy's first buffer landed in an SRAM channel 18 um from the gate, that net reached 66 ps after
+routing, and insertion reached 386.6 ps. That placement was dropped, and
+the ECO rounds now also hold the tree's nets to 44 ps on the extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - worst clock transition
+     - insertion
+     - skew
+   * - ``95350b5`` (signed off, before)
+     - 54.0 ps
+     - 347.5 ps
+     - 51.9 ps
+   * - gates moved, drivers sized, spine at 160 nm
+     - 48.0 ps
+     - 351.8 ps
+     - 40.8 ps
+   * - ``ab9a93a``, spine repeated
+     - 42.4 ps
+     - 372.0 ps
+     - 42.5 ps
+   * - padding on every ``OAI31xp67`` (dropped)
+     - 66.0 ps
+     - 386.6 ps
+     - 60.3 ps
+   * - ``c2c1fa3`` (this layout)
+     - 42.4 ps
+     - 371.6 ps
+     - 42.2 ps
+
+The repeated spine costs one buffer stage, so insertion rose by 24 ps and stands 8.4 ps under
+its limit. Sign-off's own clock check, which holds the registers' clock pins to 60 ps at the
+typical corner, passed in the whole runs of ``95350b5``, ``4e311a2`` and ``c2c1fa3``.

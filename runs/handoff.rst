@@ -146,3 +146,25 @@ Against the previous outline (+10.64 ps at ``SS_aged``, +7.27 ps at ``FF``) the 
 difference halved. Every other difference is at most 0.72 ps (``rec_tdata[242]`` late clock to
 output at ``SS_aged``). The figures for the chip are in the
 integration notes.
+
+After the clock transition fix
+------------------------------
+
+Run: ``make handoff handoff-timing`` inside ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a
+fresh clone of commit ``c2c1fa3``, on the layout that it rebuilt with the repeated spine
+(``clock_tree.rst``). Every model agrees with the block within the limits, and the largest
+difference at each corner is again the hold check of ``rec_tready``, on the pessimistic side:
+
+.. code-block:: text
+
+   check_handoff_timing: SS_aged largest difference +5.24 ps (rec_tready hold core_clk at rec_tready); limits 2.0 ps optimistic, 15.0 ps pessimistic
+   check_handoff_timing: SS largest difference +5.26 ps (rec_tready hold core_clk at rec_tready); limits 2.0 ps optimistic, 15.0 ps pessimistic
+   check_handoff_timing: TT largest difference +3.30 ps (rec_tready hold core_clk at rec_tready); limits 2.0 ps optimistic, 15.0 ps pessimistic
+   check_handoff_timing: FF largest difference +2.37 ps (rec_tready hold core_clk at rec_tready); limits 2.0 ps optimistic, 15.0 ps pessimistic
+   check_handoff_timing: SS_aged core_clk    insertion_max core_clk   372.10   372.09    -0.04  rise
+   check_handoff_timing: FF      core_clk    insertion_max core_clk   228.04   228.04    +0.01  rise
+
+Every other difference is at most 0.74 ps (``ref_tready`` late clock to output at
+``SS_aged``; 0.66, 0.50 and 0.43 ps at ``SS``, ``TT`` and ``FF``). The insertion delays rose by
+33 ps at ``SS_aged`` and 7 ps at ``FF`` with the spine's new stage; the integration notes give
+the new figures.

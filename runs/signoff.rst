@@ -204,3 +204,74 @@ Every check passed under the release bars, the figures matched ``signoff.csv``, 
 three survivors of the mutant run were allowed. The project's own clock report still misses the
 clock transition, and the two other rows of ``signoff/pending`` stay open, so the block is not
 declared signed off.
+
+After the clock transition fix
+------------------------------
+
+Fifth run: ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a fresh clone of commit
+``4e311a2`` (20:15 to 20:58), on the layout with the repeated spine (``clock_tree.rst``). The
+clock report passed at every corner, and so did every other own check but the stage gate on
+routing. The sign-off command failed one check:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 7 items passed, 957 s
+           fail rules/Lef58EolKeepOut/M2: 6 in .../routing/violations.txt: inst:u_lane[8].product[37]$_DFF_P_ and u_lane[8]._1409_ at 230.528 84.618 um
+           fail rules/Lef58SpacingEndOfLine/M2: 1 in .../routing/violations.txt: inst:u_lane[8].product[37]$_DFF_P_ and u_lane[8]._1409_ at 230.528 84.627 um
+   SIGNOFF FAIL mesarthim_ism (not signed off): 27 passed; failed: routing; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The router had left the same markers and said so (``DRT-9910``); ``route.rst`` gives the cause
+and the fix. Setup read +3.4 ps at ``SS_aged`` and hold +8.2 ps at ``FF``.
+
+Sixth run: ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a fresh clone of commit
+``c2c1fa3`` (22:02 to 22:40, 38 minutes), on the layout that it rebuilt. Its figures are in
+``signoff.csv``.
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 362 s
+   PASS  routing      6 of 6 items passed, 535 s
+   PASS  clocks       20 of 20 items passed, 766 s
+   PASS  ir           2 of 2 items passed, 868 s
+   PASS  drc          3 of 3 items passed, 1032 s
+           note: the deck ran on 111 of the die's 551 windows; --seed draws others
+   figures: bench_pair_cycles=112 synth_cells=61737 die_area_um2=52971 core_area_um2=51760 cell_area_um2=13397
+   wire_length_um=8.0414e+05 power_mw=173.59 period_ns=0.952 setup_slack_ns=0.003716 hold_slack_ns=0.008191
+   timed_endpoints=57846 exceptions=13 excepted_endpoints=556 max_delays_ns=0.952
+   SIGNOFF PASS mesarthim_ism: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   make exit 0
+
+The sign-off command passed every check in both modes at all four corners, and every own check
+passed: the floorplan and scan targets (61.3% starting utilization), the stage gates, the clock
+report at each corner (42.4 ps of clock transition, 371.6 ps of insertion and 42.2 ps of skew at
+``SS_aged``), the four-state reset check of the final netlist, the scan shift through all 16
+chains, both equivalence proofs (the placed netlist against the RTL with registers paired by
+name in 35 s, the final netlist against the placed one in 6 s) and the comparison of the four
+timing models with the block. ``signoff/pending`` is empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - worst setup path, ``SS_aged``
+     - +3.7 ps, ``u_candgen.cand_class[18]`` to ``u_lane[9].diff_y[28]``
+   * - worst hold path, ``FF``
+     - +8.2 ps, ``u_consolidate.forward_above`` to ``u_consolidate.pred[67]``
+   * - cell area, die, core
+     - 13,397 um2, 52,971 um2 (281.88 by 187.92 um), 51,760 um2 (278.64 by 185.76 um)
+   * - utilization, starting and routed
+     - 61.3% and 68.8% (cells and SRAMs over the core, fill left out)
+   * - hold buffers (cells named ``hold*`` in the final netlist)
+     - 2,118
+   * - power on the workload at ``TT``
+     - 173.6 mW (estimate: typical-only SRAM views)
+   * - static IR drop
+     - 1.50% on VDD, 1.26% on VSS (estimate)
+   * - DRC, LVS, router violations
+     - pass, pass, 0
+
+Setup slack fell from +15.8 ps to +3.7 ps against the layout of ``95350b5``: the spine's extra
+stage and the moved gates changed the tree and the repairs after it, and the ECO rounds work to a 3 ps
+setup margin (``flow/settings.tcl``), so the last round stopped at +3.75 ps in the flow. The
+margin is thin but the flow and sign-off agree within 0.1 ps.
