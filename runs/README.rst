@@ -260,3 +260,23 @@ The records beside this file give the paths, the diagnosis and what followed.
      - 0
      - 13,397
      - ``signoff.rst``; ``make signoff`` exit 0
+   * - release run (``signoff run --release``, SIGNOFF PASS, 29 passed)
+     - ``3ae7ed9`` (``release-1.0``), layout of ``c2c1fa3``
+     - sign-off
+     - +3.7 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 0
+     - 0
+     - 13,397
+     - ``signoff.rst``
+   * - CI rehearsal as ``.ci/run`` in a fresh clone, empty HOME, 8 threads
+     - ``3ae7ed9``
+     - GDS, hand-off, equivalence, mutant proofs
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 25 minutes, every step passed

@@ -182,8 +182,8 @@ on ``tests/cases/mutants/left_valid.sed`` (a planted fault in ``ism_consolidate`
 difference at frame 10 in 15 s). ``MUTANT_OUT`` names its output folder. The k-induction proofs,
 the lemmas and the new planted faults are in commit ``ce6503a`` and the free queue pops in commit
 ``315b045``, on the RTL of commit ``d445843``, unchanged since. The table gives the figures of
-``make mutant-proofs THREADS=2`` at commit ``315b045``, which passed in 5 minutes 55 seconds. CI does
-not run the target.
+``make mutant-proofs THREADS=2`` at commit ``315b045``, which passed in 5 minutes 55 seconds. CI runs
+the target since commit ``f875015``; the rehearsal at commit ``3ae7ed9`` passed it (``signoff.rst``).
 
 Mutant score after the new check
 --------------------------------

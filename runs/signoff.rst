@@ -275,3 +275,29 @@ Setup slack fell from +15.8 ps to +3.7 ps against the layout of ``95350b5``: the
 stage and the moved gates changed the tree and the repairs after it, and the ECO rounds work to a 3 ps
 setup margin (``flow/settings.tcl``), so the last round stopped at +3.75 ps in the flow. The
 margin is thin but the flow and sign-off agree within 0.1 ps.
+
+Release run: ``signoff run signoff/mesarthim_ism.toml --release -j 6 --out build/signoff/release``
+in the same clone, checked out clean at commit ``3ae7ed9`` (tag ``release-1.0``), on the layout
+that ``make signoff`` had built from ``c2c1fa3``; the commits between them change no input of
+the layout. It ran from 22:43 to 23:08, beside a CI rehearsal.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1415 s
+           note: the deck ran on 111 of the die's 551 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 1473 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_pair_cycles=112 synth_cells=61737 die_area_um2=52971 core_area_um2=51760 cell_area_um2=13397
+   wire_length_um=8.0414e+05 power_mw=173.59 period_ns=0.952 setup_slack_ns=0.003716 hold_slack_ns=0.008191 ...
+   SIGNOFF PASS mesarthim_ism: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check passed under the release bars, and the figures matched ``signoff.csv``. The mutant
+run allowed the same three survivors (``own_done``, ``upd_ended`` and ``next_has_left``), which
+``runs/mutants.rst`` now proves to change nothing. The tag ``release-1.0`` moved from commit
+``fc33540``, whose layout missed the clock transition, to commit ``3ae7ed9``.
+
+CI rehearsal: ``.ci/run`` in a fresh clone of commit ``3ae7ed9`` with an empty HOME and a bare
+environment, 22:42 to 23:07 (25 minutes, beside the release run). Every step passed, the mutant
+proofs included (three proofs in 2 to 6 s, the three planted faults found in 5 to 202 s, the
+equivalence check on ``left_valid.sed`` found in 12 s), and ``equiv-bad`` found all three changed
+netlists (36, 35 and 8 s).
