@@ -129,11 +129,13 @@ set clock_slew_target 45
 # Setup closes at the aged views and hold is checked at every corner. Before routing, hold is repaired on estimated
 # wires with a margin that leaves scan hops inside one clock leaf alone (their hold slack at FF is over 10 ps). The
 # routed ECO rounds repair on sign-off's own extraction, with margins for the difference that remains between their
-# timing and sign-off's (0.3 ps of hold at FF and 1.4 ps of setup at SS_aged on one layout).
+# timing and sign-off's (0.3 ps of hold at FF and 1.4 ps of setup at SS_aged on one layout). The ECO's setup margin
+# is 12 ps rather than that gap, so that a small change upstream does not take setup below zero. It costs one more
+# round.
 set setup_margin 10
 set hold_margin 10
 set eco_hold_margin 5
-set eco_setup_margin 3
+set eco_setup_margin 12
 set repair_corners {SS_aged SS TT FF}
 
 # Libraries of one corner: the long-life views, or the kit's own views for SS, TT and FF
