@@ -287,8 +287,9 @@ trunk net should only reach its pins. Three kinds of net set that allowance.
 The 4.0 um allowance lies 0.9 um above the largest of these. A detour below M6 therefore shows
 up on a delay buffer's net once it passes about 1 um, but on a branch net it can reach about
 2 um unseen. The previous layout's worst trunk net, 3.7 um on M4 and M5 where M6 was crowded in
-the north register strip, was mostly such a detour. In this layout the worst is 2.4 um, on a
-chain of delay buffers (``core_clk_delay_west_north_inner_low_3``).
+the north register strip, was mostly such a detour. In this layout the worst is 3.3 um, on the
+net between two abutting delay buffers (``core_clk_delay_west_north_inner_high_1``), which the
+router joined on M2 and M3 across both cells, as the second case above expects.
 
 What the block does not check
 -----------------------------
@@ -308,7 +309,7 @@ What the block does not check
 Figures of the layout
 ---------------------
 
-These figures come from the whole run of ``make signoff`` at commit ``c2c1fa3`` (sign-off run
+These figures come from the whole run of ``make signoff`` at commit ``1c0831f`` (sign-off run
 ``whole``, ``runs/signoff.rst``), its clock reports and its ``handoff-timing`` step
 (``runs/handoff.rst``).
 
@@ -326,7 +327,7 @@ These figures come from the whole run of ``make signoff`` at commit ``c2c1fa3`` 
    * - static IR drop
      - 1.50% on VDD and 1.26% on VSS against 2.5% (estimate)
    * - sign-off slack
-     - setup +3.7 ps at ``SS_aged``, hold +8.2 ps at ``FF``
+     - setup +12.4 ps at ``SS_aged``, hold +8.2 ps at ``FF``
    * - ``core_clk`` trunk below M6
      - 41.9 um in all, at most 3.3 um on one net
    * - largest model difference, ``rec_tready`` hold
@@ -344,29 +345,29 @@ These figures come from the whole run of ``make signoff`` at commit ``c2c1fa3`` 
      - ``dec_clk`` clock tree delay
      - slack of the reset bound, ``dec_rst_n`` / ``core_rst_n``
    * - ``SS_aged``
-     - 315.1 ps
-     - 294.9 to 372.1 ps
+     - 315.0 ps
+     - 294.9 to 374.4 ps
      - 164.4 ps
      - 146.8 to 191.2 ps
-     - 924.5 / 911.7 ps
+     - 911.7 / 924.5 ps
    * - ``SS``
      - 296.6 ps
-     - 277.6 to 349.7 ps
+     - 277.6 to 352.0 ps
      - 154.5 ps
      - 137.9 to 179.7 ps
-     - 925.5 / 913.2 ps
+     - 913.2 / 925.5 ps
    * - ``TT``
      - 236.1 ps
-     - 221.1 to 268.6 ps
+     - 221.0 to 269.7 ps
      - 120.0 ps
      - 106.9 to 138.4 ps
-     - 933.6 / 924.8 ps
+     - 924.8 / 933.6 ps
    * - ``FF``
      - 205.0 ps
-     - 190.1 to 228.0 ps
+     - 190.0 to 227.5 ps
      - 102.0 ps
      - 90.2 to 117.4 ps
-     - 938.5 / 931.1 ps
+     - 931.1 / 938.5 ps
 
 The mean arrival is taken from the clock pin, with the block's derates, over every register
 but the SRAMs. Sign-off's means are a few ps larger, because its constraints put a

@@ -355,8 +355,8 @@ climb did not meet that estimate: on the kit's extraction, 100 um of M7 spine dr
 centre buffers came out at 1.5 kOhm and 14 fF, and 49.8 ps of clock transition at their inputs
 at ``SS_aged``. The spine is therefore repeated once, by a BUFx24 just above the window SRAMs
 (88 um from the root, with one load), which drives the centre buffers over 13 um. That stage
-and the gate copies' own buffers bring insertion to 371.6 ps at ``SS_aged`` (``runs/clock_tree.rst``),
-8.4 ps under the cap, so a later change that lengthens the tree must find its time elsewhere. The nearest macro clock pins (the
+and the gate copies' own buffers bring insertion to 374.1 ps at ``SS_aged`` (``runs/clock_tree.rst``),
+5.9 ps under the cap, so a later change that lengthens the tree must find its time elsewhere. The nearest macro clock pins (the
 spine's lower level, from about 45 um) are brought to the common arrival by the leaf clusters'
 balance, as on the first outline.
 

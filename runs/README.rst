@@ -280,3 +280,13 @@ The records beside this file give the paths, the diagnosis and what followed.
      - 0
      - 
      - 25 minutes, every step passed
+   * - whole sign-off, ECO setup margin 12 ps (SIGNOFF PASS, every own check, recorded)
+     - ``1c0831f``
+     - sign-off
+     - +12.4 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 0
+     - 0
+     - 13,397
+     - ``signoff.rst``; ``make signoff`` exit 0

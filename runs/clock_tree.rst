@@ -105,9 +105,12 @@ These figures are the project's own report; the sign-off command's clock check i
 The tree at the 3:2 outline
 ---------------------------
 
-Run: the clock reports of ``make signoff`` in a fresh clone of commit ``c2c1fa3``
+Run: the clock reports of ``make signoff`` in a fresh clone of commit ``1c0831f``
 (``make clocks``, one corner a session, on the final database and sign-off's extraction). The
-same figures came from ``make final clocks THREADS=8`` in the working tree at that commit.
+same figures came from ``make final clocks THREADS=8`` in a clone with the same flow. The tree's
+cells are those of commit ``c2c1fa3``. At commit ``1c0831f`` the ECO's two extra rounds rerouted
+some leaf wires, and the table gives the figures of ``c2c1fa3`` in parentheses where they
+differ.
 
 The tree was rebuilt for the lower floorplan. The H-tree's cuts follow the sinks, halving them
 by count at the median, west and east, then south and north, then inner and outer columns,
@@ -130,28 +133,30 @@ any clock net over 44 ps. After the tree, the scan chains are ordered by clock l
      - ``dec_clk`` insertion
      - worst clock transition
    * - ``SS_aged``
-     - 329.4 to 371.6 ps
-     - 42.2 ps
+     - 329.4 to 374.1 ps (371.6 ps at ``c2c1fa3``)
+     - 44.7 ps (42.2 ps)
      - 175.4 to 199.3 ps
      - 42.4 ps
    * - ``SS``
-     - 310.4 to 349.4 ps
-     - 39.0 ps
+     - 310.4 to 351.8 ps (349.4 ps)
+     - 41.4 ps (39.0 ps)
      - 164.8 to 187.3 ps
      - 41.7 ps
    * - ``TT``
-     - 246.8 to 273.9 ps
-     - 27.1 ps
+     - 246.8 to 275.3 ps (273.9 ps)
+     - 28.5 ps (27.1 ps)
      - 125.7 to 145.0 ps
      - 36.2 ps
    * - ``FF``
-     - 211.7 to 235.4 ps
+     - 211.7 to 235.5 ps (235.4 ps)
      - 23.7 ps
      - 104.8 to 123.4 ps
      - 34.5 ps
 
 The 10,873 ``core_clk`` sinks include the 31 SRAM clock pins. Insertion at ``SS_aged`` is
-371.6 ps against the 380 ps limit, and skew 42.2 ps against 60 ps. The 1,361 clock tree cells
+374.1 ps against the 380 ps limit, and skew 44.7 ps against 60 ps. The latest sink,
+``u_window.bc_vector[231]``, is the same in both layouts; its leaf net was rerouted in the
+extra ECO rounds. The 1,361 clock tree cells
 are all LVT or SLVT, and SLVT is 23.9% of the cells. The trunk has 41.9 um of wire below M6 in
 all, at most 3.3 um on one net, within the 4.0 um that pin access takes.
 
@@ -215,11 +220,16 @@ the ECO rounds now also hold the tree's nets to 44 ps on the extracted wires.
      - 66.0 ps
      - 386.6 ps
      - 60.3 ps
-   * - ``c2c1fa3`` (this layout)
+   * - ``c2c1fa3``
      - 42.4 ps
      - 371.6 ps
      - 42.2 ps
+   * - ``1c0831f`` (this layout, ECO setup margin 12 ps)
+     - 42.4 ps
+     - 374.1 ps
+     - 44.7 ps
 
-The repeated spine costs one buffer stage, so insertion rose by 24 ps and stands 8.4 ps under
-its limit. Sign-off's own clock check, which holds the registers' clock pins to 60 ps at the
-typical corner, passed in the whole runs of ``95350b5``, ``4e311a2`` and ``c2c1fa3``.
+The repeated spine costs one buffer stage, so insertion rose by 24 ps. With the extra ECO
+rounds it stands 5.9 ps under its limit. Sign-off's own clock check, which holds the registers'
+clock pins to 60 ps at the typical corner, passed in the whole runs of ``95350b5``,
+``4e311a2``, ``c2c1fa3`` and ``1c0831f``.

@@ -168,3 +168,23 @@ Every other difference is at most 0.74 ps (``ref_tready`` late clock to output a
 ``SS_aged``; 0.66, 0.50 and 0.43 ps at ``SS``, ``TT`` and ``FF``). The insertion delays rose by
 33 ps at ``SS_aged`` and 7 ps at ``FF`` with the spine's new stage; the integration notes give
 the new figures.
+
+With the 12 ps ECO setup margin
+-------------------------------
+
+Run: ``make handoff handoff-timing`` inside ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a
+fresh clone of commit ``1c0831f``. Every model agrees with the block within the limits, with the
+same largest differences as on the layout of ``c2c1fa3``:
+
+.. code-block:: text
+
+   check_handoff_timing: SS_aged largest difference +5.24 ps (rec_tready hold core_clk at rec_tready); limits 2.0 ps optimistic, 15.0 ps pessimistic
+   check_handoff_timing: SS largest difference +5.26 ps (rec_tready hold core_clk at rec_tready); limits 2.0 ps optimistic, 15.0 ps pessimistic
+   check_handoff_timing: TT largest difference +3.29 ps (rec_tready hold core_clk at rec_tready); limits 2.0 ps optimistic, 15.0 ps pessimistic
+   check_handoff_timing: FF largest difference +2.36 ps (rec_tready hold core_clk at rec_tready); limits 2.0 ps optimistic, 15.0 ps pessimistic
+   check_handoff_timing: SS_aged core_clk    insertion_max core_clk   374.44   374.43    -0.05  rise
+   check_handoff_timing: FF      core_clk    insertion_max core_clk   227.48   227.49    +0.01  fall
+
+Every other difference is at most 0.74 ps (``ref_tready`` late clock to output at
+``SS_aged``). The latest insertion rose by 2.3 ps at ``SS_aged`` where the extra ECO rounds
+rerouted a leaf net, and fell by 0.6 ps at ``FF``.

@@ -127,7 +127,8 @@ two to five times their pins' distance, through the crowded lane strip (16.5 fF 
 The ECO stage now takes up to four rounds, each a session of its own on sign-off's extraction
 of the round before. The first frees the scan enable tree and repairs slew with ``-case_ports``,
 later rounds first size the drivers of the nets that still miss up and leave the rest to
-buffering, and setup is repaired only below 3 ps. Two tries that failed on the way:
+buffering, and setup is repaired only below 3 ps (12 ps since commit ``1c0831f``, ``signoff.rst``).
+Two tries that failed on the way:
 
 * Three rounds with a 10% slew margin, the later ones timed on the router's own extraction,
   ended at -1,080 ps of setup. The margin laid chains of up to 15 weak buffers along the

@@ -1,6 +1,6 @@
 name,figure,value
 mesarthim_ism,bench_pair_cycles,112
-mesarthim_ism,cell_area_um2,13396.6
+mesarthim_ism,cell_area_um2,13396.7
 mesarthim_ism,core_area_um2,51760.2
 mesarthim_ism,die_area_um2,52970.9
 mesarthim_ism,excepted_endpoints,556
@@ -9,7 +9,7 @@ mesarthim_ism,hold_slack_ns,0.008191
 mesarthim_ism,max_delays_ns,0.952
 mesarthim_ism,period_ns,0.952
 mesarthim_ism,power_mw,173.59
-mesarthim_ism,setup_slack_ns,0.003716
+mesarthim_ism,setup_slack_ns,0.01235
 mesarthim_ism,synth_cells,61737
 mesarthim_ism,timed_endpoints,57846
-mesarthim_ism,wire_length_um,804142
+mesarthim_ism,wire_length_um,804188

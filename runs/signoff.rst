@@ -301,3 +301,117 @@ environment, 22:42 to 23:07 (25 minutes, beside the release run). Every step pas
 proofs included (three proofs in 2 to 6 s, the three planted faults found in 5 to 202 s, the
 equivalence check on ``left_valid.sed`` found in 12 s), and ``equiv-bad`` found all three changed
 netlists (36, 35 and 8 s).
+
+With a 12 ps ECO setup margin
+-----------------------------
+
+The sixth run closed setup by only +3.7 ps, because the ECO rounds stopped repairing at their
+3 ps setup margin. Commit ``1c0831f`` raises that margin to 12 ps (``flow/settings.tcl``) and
+changes nothing else. The stages before the ECO repeat exactly, and the rounds went as follows
+in the flow's timing on sign-off's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO round
+     - setup at ``SS_aged``, margin 3 ps (``c2c1fa3``)
+     - setup at ``SS_aged``, margin 12 ps (``1c0831f``)
+   * - 1 (routed database)
+     - -7.44 ps
+     - -7.44 ps
+   * - 2
+     - -4.07 ps
+     - +7.65 ps
+   * - 3
+     - +3.75 ps, clean
+     - +11.95 ps
+   * - 4
+     - 
+     - +12.39 ps, clean
+
+Hold stayed at +8.16 ps at ``FF`` in every round, and no round added a hold buffer.
+
+Seventh run: ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a fresh clone of commit
+``1c0831f`` (00:09 to 00:46, 37 minutes), on the layout that it rebuilt. Its figures are in
+``signoff.csv``.
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 288 s
+   PASS  routing      6 of 6 items passed, 616 s
+   PASS  ir           2 of 2 items passed, 662 s
+   PASS  clocks       20 of 20 items passed, 717 s
+   PASS  drc          3 of 3 items passed, 1036 s
+           note: the deck ran on 111 of the die's 551 windows; --seed draws others
+   figures: bench_pair_cycles=112 synth_cells=61737 die_area_um2=52971 core_area_um2=51760 cell_area_um2=13397
+   wire_length_um=8.0419e+05 power_mw=173.59 period_ns=0.952 setup_slack_ns=0.01235 hold_slack_ns=0.008191
+   timed_endpoints=57846 exceptions=13 excepted_endpoints=556 max_delays_ns=0.952
+   SIGNOFF PASS mesarthim_ism: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   make exit 0
+
+The sign-off command passed every check in both modes at all four corners, and every own check
+passed: the floorplan and scan targets (61.3% starting utilization), the stage gates, the clock
+report at each corner (42.4 ps of clock transition, 374.1 ps of insertion and 44.7 ps of skew at
+``SS_aged``), the four-state reset check of the final netlist, the scan shift through all 16
+chains, both equivalence proofs (the placed netlist against the RTL with registers paired by
+name in 36 s, then the final netlist against the placed one) and the comparison of the four
+timing models with the block. ``signoff/pending`` is empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``c2c1fa3``
+     - ``1c0831f``
+   * - worst setup path, ``SS_aged``
+     - +3.7 ps, ``u_candgen.cand_class[18]`` to ``u_lane[9].diff_y[28]``
+     - +12.4 ps, the same path
+   * - worst hold path, ``FF``
+     - +8.2 ps, ``u_consolidate.forward_above`` to ``u_consolidate.pred[67]`` (scan input)
+     - the same
+   * - cell area, die, core
+     - 13,397 um2, 52,971 um2, 51,760 um2
+     - 13,397 um2, 52,971 um2 (281.88 by 187.92 um), 51,760 um2 (278.64 by 185.76 um)
+   * - utilization, starting and routed
+     - 61.3% and 68.8%
+     - 61.3% and 68.8% (cells and SRAMs over the core, fill left out)
+   * - hold buffers (cells named ``hold*`` in the final netlist)
+     - 2,118
+     - 2,118
+   * - ``core_clk`` insertion and skew at ``SS_aged`` (own clock report)
+     - 371.6 ps, 42.2 ps
+     - 374.1 ps, 44.7 ps
+   * - power on the workload at ``TT``
+     - 173.6 mW
+     - 173.6 mW (estimate: typical-only SRAM views)
+   * - static IR drop
+     - 1.50% on VDD, 1.26% on VSS
+     - 1.50% on VDD, 1.26% on VSS (estimate)
+   * - DRC, LVS, router violations
+     - pass, pass, 0
+     - pass, pass, 0
+
+The two extra rounds swapped 21 cells for other sizes or flavours and added one buffer, which
+cost 0.1 um2 of cell area (the final DEFs of the two runs compared cell by cell). The
+tree's cells are the same as in the sixth run, but the rerouting moved the wires of the leaf net
+that clocks ``u_window.bc_vector[231]``, the latest sink, so insertion at ``SS_aged`` rose by
+2.5 ps to 374.1 ps, 5.9 ps under the 380 ps limit.
+
+Further DRC draws
+~~~~~~~~~~~~~~~~~
+
+Sign-off's DRC runs the deck on a fifth of the die's windows. On the layout of this run,
+``signoff run signoff/mesarthim_ism.toml --only drc --seed N -j 3`` was run for seeds 1 to 4,
+each with its own ``--out`` (01:00 to 01:22, four runs side by side). Each passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1215 s
+   PASS  drc          3 of 3 items passed, 1247 s
+   PASS  drc          3 of 3 items passed, 1236 s
+   PASS  drc          3 of 3 items passed, 1281 s
+
+Read from the positions of the clipped window files, the whole run and the four draws covered
+238 different windows of the 551, so 313 windows, 57% of the die, were never checked by the
+deck. Five independent draws of 111 windows, each uniform over the die, would have covered
+about 370; these overlapped more.
