@@ -290,3 +290,23 @@ The records beside this file give the paths, the diagnosis and what followed.
      - 0
      - 13,397
      - ``signoff.rst``; ``make signoff`` exit 0
+   * - release run (``signoff run --release``, SIGNOFF PASS, 29 passed)
+     - ``65443f6`` (``release-1.0``), layout of ``1c0831f``
+     - sign-off
+     - +12.4 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 0
+     - 0
+     - 13,397
+     - ``signoff.rst``
+   * - CI rehearsal as ``.ci/run`` in a fresh clone, empty HOME, 8 threads
+     - ``65443f6``
+     - GDS, hand-off, equivalence, mutant proofs
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 24 minutes, every step passed

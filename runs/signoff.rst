@@ -415,3 +415,35 @@ Read from the positions of the clipped window files, the whole run and the four 
 238 different windows of the 551, so 313 windows, 57% of the die, were never checked by the
 deck. Five independent draws of 111 windows, each uniform over the die, would have covered
 about 370; these overlapped more.
+
+Release run at ``65443f6``
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release run: ``signoff run signoff/mesarthim_ism.toml --release -j 6 --out build/signoff/release``
+in the clone of the seventh run, checked out clean at commit ``65443f6`` (tag ``release-1.0``),
+on the layout that ``make signoff`` had built from ``1c0831f``; the commit between them changes
+only records and documents. It ran from 01:23 to 01:47, beside a CI rehearsal.
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 1213 s
+   PASS  drc          3 of 3 items passed, 1350 s
+   PASS  mutants      2 of 2 items passed, 1416 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_pair_cycles=112 synth_cells=61737 die_area_um2=52971 core_area_um2=51760 cell_area_um2=13397
+   wire_length_um=8.0419e+05 power_mw=173.59 period_ns=0.952 setup_slack_ns=0.01235 hold_slack_ns=0.008191 ...
+   SIGNOFF PASS mesarthim_ism: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check passed under the release bars, and the figures matched ``signoff.csv``. The mutant
+run allowed the same three survivors (``own_done``, ``upd_ended`` and ``next_has_left``). The
+tag ``release-1.0`` moved from commit ``3ae7ed9`` to commit ``65443f6``.
+
+CI rehearsal: ``.ci/run`` in a fresh clone of commit ``65443f6`` with an empty HOME, 01:28 to
+01:52 (24 minutes, beside the release run). Every step passed: the bench, coverage and mutants,
+the flow to GDS, the own checks and each of their runs on a bad input, ``signoff --early`` on the
+placed DEF, the hand-off views, both equivalence proofs (45 s against the RTL) and
+``equiv-bad`` (all three changed netlists found), and the mutant proofs (three proofs in 2 to
+5 s, the three planted faults found in 6 to 182 s, the equivalence check on ``left_valid.sed``
+found in 12 s). A first attempt under ``env -i`` stopped at the long-life views within a
+minute, because ``FLOW_HOME`` was unset there; ``.ci/run`` expects the kit's environment of the
+machine that runs it.
