@@ -334,12 +334,13 @@ equiv-bad: $(EQUIV_DB)
 	@echo "equiv-bad: every proof found the changed netlists, as it must"
 
 # Proofs that the mutants which survive the testbench change no output, and the same checks on planted faults
-# Each proof must pass and each planted fault must be found. The proofs take seconds and the planted faults of the
-# queue and the own vectors a few minutes each, about six minutes in all.
+# Each proof must pass and each planted fault must be found. The proofs take seconds, the planted fault of the queue
+# and the moving column about a minute each, about three minutes in all.
 MUTANT_CASES := tests/cases/mutants
 MUTANT_OUT ?= build/mutants
 MUTANT_PROOFS := ended left own
-MUTANT_FAULTS := ended:index_kept:ism_context left:left_inverted:ism_consolidate own:own_late:ism_window
+MUTANT_FAULTS := ended:index_kept:ism_context left:left_inverted:ism_consolidate left:column_moving:ism_window \
+  own:own_late:ism_window
 .PHONY: mutant-proofs
 mutant-proofs:
 	@status=0; for task in $(MUTANT_PROOFS); do \

@@ -4,7 +4,8 @@
 # Usage: scripts/mutant_props.sh OUT_DIR TASK [FAULT UNIT]
 # TASK is a task of tests/cases/mutants/props.sby (own, ended, left). FAULT, if given, is a sed script applied to a
 # copy of rtl/UNIT.sv, under which the property must fail. Exit status: 0 proven (with a fault, none found up to
-# FAULT_DEPTH steps), 1 a counterexample, 2 no answer or no run.
+# FAULT_DEPTH steps), 1 a counterexample (with a fault, one that the simulator of the proof tools replays to the
+# failing assertion), 2 no answer or no run.
 
 set -uo pipefail
 
@@ -16,7 +17,7 @@ task=$2
 fault=${3:-}
 unit=${4:-}
 limit=${PROOF_LIMIT:-900}
-depth=${FAULT_DEPTH:-100}
+depth=${FAULT_DEPTH:-200}
 start=$SECONDS
 
 fail() {
@@ -47,16 +48,23 @@ echo "mutant_props: task $task, working in $out"
 
 # Plant the fault, and look for its counterexample by bounded search
 # The bounded search finds the planted fault in the queue at step 80, which the unbounded engine had not found after
-# 900 s.
+# 900 s. ABC's bmc3 searches on the bit-level model: it found column_moving.sed at step 149 in under a minute, where
+# the SMT search had reached step 115 without an answer in 49 minutes. Its trace is replayed by the simulator of the
+# proof tools rather than by the SMT solver, whose replay could not map the bit-level model's register names. The
+# ended task keeps the SMT search, since the proof tools' converter of bit-level traces stops with an internal
+# assertion on that task's trace.
 if [ -n "$fault" ]; then
   sed -i -f "$fault" "$out/rtl/$unit.sv" || fail "the fault script failed"
   changes=$(diff "rtl/$unit.sv" "$out/rtl/$unit.sv" | grep -c '^>')
   [ "$changes" -gt 0 ] || fail "the fault script changed nothing in rtl/$unit.sv"
   echo "mutant_props: $(basename "$fault") changed $changes lines of rtl/$unit.sv"
   # Search with the property alone, since a lemma that fails first says nothing about the property
-  sed -i -e "s/^mode prove$/mode bmc\ndepth $depth/" -e '/^[~a-z]*: depth [0-9]*$/d' -e 's/^\([~a-z]*: \)\{0,1\}abc pdr$/\1smtbmc yices/' \
-    -e 's/ -DLEMMAS//' "$out/tests/cases/mutants/props.sby"
+  sed -i -e "s/^mode prove$/mode bmc\ndepth $depth\nvcd_sim on/" -e '/^[~a-z]*: depth [0-9]*$/d' \
+    -e 's/^~ended: smtbmc yices$/~ended: abc bmc3/' -e 's/^ended: abc pdr$/ended: smtbmc yices/' -e 's/ -DLEMMAS//' \
+    "$out/tests/cases/mutants/props.sby"
   grep -q "^depth $depth$" "$out/tests/cases/mutants/props.sby" || fail "props.sby has no 'mode prove' line to change"
+  grep -q "^~ended: abc bmc3$" "$out/tests/cases/mutants/props.sby" && grep -q "^ended: smtbmc yices$" \
+    "$out/tests/cases/mutants/props.sby" || fail "props.sby has not the two engine lines to change"
   echo "mutant_props: bounded search to step $depth"
 fi
 
@@ -70,6 +78,18 @@ elapsed=$((SECONDS - start))
 if [ -n "$fault" ] && [ $status -eq 0 ]; then
   echo "mutant_props: no counterexample up to step $depth, $elapsed s"
   exit 0
+fi
+# Replay a planted fault's counterexample on the prepared model, and take it only if an assertion of the property
+# fails there
+if [ -n "$fault" ] && [ $status -eq 2 ]; then
+  work="$out/tests/cases/mutants/props_$task"
+  [ -f "$work/engine_0/trace.yw" ] && [ -f "$work/model/design_prep.il" ] || fail "the counterexample has no trace to replay"
+  (cd "$work" && timeout "$limit" yosys -p 'read_rtlil model/design_prep.il; sim -r engine_0/trace.yw -assert') \
+    > "$out/replay_$task.log" 2>&1
+  failed=$(grep -oE "Failed assertion u_prop_[a-z_]+\.[a-z_]+" "$out/replay_$task.log" | head -1)
+  steps=$(grep -cE "^Simulating cycle [0-9]+\.$" "$out/replay_$task.log")
+  [ -n "$failed" ] || fail "the counterexample did not replay to a failing assertion, see $out/replay_$task.log"
+  echo "mutant_props: counterexample of $steps steps replayed: ${failed#Failed assertion }"
 fi
 case $status in
   0) echo "mutant_props: PASS, $task proven, $elapsed s"; exit 0 ;;
