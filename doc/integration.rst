@@ -302,8 +302,10 @@ What the block does not check
 * Any SRAM timing, power or drop figure beyond an estimate, since the SRAM views are typical
   only.
 * The chip's share of the IR drop, and the drop with the chip's real bumps.
-* DRC beyond the windows that sign-off samples, and LVS beyond tracing the metal and vias to the
-  cells' pins, because the kit has no LVS deck. ASAP7 has no antenna rules.
+* DRC beyond the windows that sign-off samples (nine draws on the released layout covered 278
+  of the 551 windows, about 70% of the area outside the SRAMs; the chip's own DRC of the merged
+  GDS must cover the rest, chiefly the routing over the SRAMs), and LVS beyond tracing the metal
+  and vias to the cells' pins, because the kit has no LVS deck. ASAP7 has no antenna rules.
 * Clock-domain crossings in mode ``shift``.
 
 Figures of the layout

@@ -104,21 +104,22 @@ held for the first six cycles, after which they are free.
    * - ``upd_ended``
      - a picture end for a queue entry other than 0 finds entry 0 ended
      - property directed reachability
-     - proven, 5 s
+     - proven, 6 s
      - ``index_kept.sed``, the entry being received keeps its index when the queue pops: found
-       at step 79 in 87 s
+       at step 79 in 78 s
    * - ``next_has_left``
      - at each median, the flag as the mutant loads it equals the flag as written
      - k-induction, depth 10, with lemmas
      - proven, 3 s
      - ``left_inverted.sed``, the left neighbour is taken for the first pair of a row only:
-       found at step 29 in 5 s
+       found at step 29 in 3 s; ``column_moving.sed``, consolidation sees the column of the
+       position being issued: found at step 148 in 58 s
    * - ``own_done``
      - the six scaled reference vectors are never in before the own vectors
      - k-induction, depth 10, with lemmas
-     - proven, 2 s
+     - proven, 4 s
      - ``own_late.sed``, the own vectors are read only while no pair is being issued: found at
-       step 79 in 238 s
+       step 79 in 5 s
 
 Neither of the two properties was inductive alone. Property directed reachability had not closed
 them on the whole block (1,800 s and 900 s). With the planner cut as below it proved the left
@@ -165,25 +166,48 @@ reference store is cut, so that it may start rows, pairs and picture ends in any
 only adds behaviour, so the proofs hold for the design, and the planted faults are reached in a
 short bounded search. The proofs were also run without those cuts and passed in 4 s and 3 s
 (outside the target). Planted faults are searched with the property alone, without the lemmas,
-to step 100 by ``scripts/mutant_props.sh`` (``FAULT_DEPTH``).
+to step 200 by ``scripts/mutant_props.sh`` (``FAULT_DEPTH``; to step 100 before the change below).
 
 ``column_moving.sed``, the earlier planted fault for ``next_has_left`` (consolidation sees the
-column of the position being issued), is not found: it needs the first pair of a second row,
-and the bounded search reached step 115 in 49 minutes without a counterexample. It stays in
-``tests/cases/mutants`` as a listed miss and is left out of the target.
+column of the position being issued), needs the first pair of a second row. The search on the
+word-level model with an SMT solver reached step 115 in 49 minutes without a counterexample, so
+it stood as a listed miss. ``scripts/mutant_props.sh`` now searches the planted faults of the
+``left`` and ``own`` tasks with ABC's ``bmc3`` on the bit-level model, to step 200 by default,
+which finds ``column_moving.sed`` at step 148 in 58 s, and ``make mutant-proofs`` runs it with
+the other planted faults. The ``ended`` task keeps the SMT search, since the proof tools'
+converter of bit-level traces stops with an internal assertion on that task's trace.
+
+A counterexample counts only once the simulator of the proof tools has replayed its trace on the
+prepared model and an assertion of the property fails there; the script names that assertion
+and the number of steps. The replay was seen to fail on a bad input: a copy of the script that
+cuts the ``column_moving.sed`` trace to its first 140 steps before the replay stopped with
+``the counterexample did not replay to a failing assertion`` and exit 2, where the whole trace
+replays to ``u_prop_left_flag.left_same``.
+
+Without the planner cuts (the model that the proofs also passed on), ``bmc3`` found
+``left_inverted.sed`` at step 128 in 67 s, but that trace could not be replayed: the trace
+converter stopped with the same internal assertion, and the simulator's replay of the bit-level
+trace crashed. It therefore counts for nothing. On the same uncut model ``bmc3`` gave no answer
+within an hour for ``column_moving.sed`` (it had reached step 246) or for ``own_late.sed``
+(step 148), so the planted faults stay checked on the cut models only. These searches ran by
+hand in copies of the script's working folders with the cuts removed (02:49 to 03:49 on 23
+December), and are not part of ``make mutant-proofs``.
 
 The ``upd_ended`` proof, which took 11 s on the files of commit ``e6d3080``, gave no answer
 within 300 s on the files of commit ``527711d`` (RTL and proof files unchanged since) and within
 900 s in a run of the target. Its task now lets the queue pop in any cycle, which again only
 adds behaviour and takes the planner and the window out of its cone, and it is proven in 5 s.
 
-``make mutant-proofs`` runs the three proofs, the three planted faults and the equivalence check
+``make mutant-proofs`` runs the three proofs, the four planted faults and the equivalence check
 on ``tests/cases/mutants/left_valid.sed`` (a planted fault in ``ism_consolidate``, found as a
-difference at frame 10 in 15 s). ``MUTANT_OUT`` names its output folder. The k-induction proofs,
+difference at frame 10 in 14 s). ``MUTANT_OUT`` names its output folder. The k-induction proofs,
 the lemmas and the new planted faults are in commit ``ce6503a`` and the free queue pops in commit
-``315b045``, on the RTL of commit ``d445843``, unchanged since. The table gives the figures of
-``make mutant-proofs THREADS=2`` at commit ``315b045``, which passed in 5 minutes 55 seconds. CI runs
-the target since commit ``f875015``; the rehearsal at commit ``3ae7ed9`` passed it (``signoff.rst``).
+``315b045``, on the RTL of commit ``d445843``, unchanged since; the search by ``bmc3``, the
+replay and ``column_moving.sed`` in the target are in commit ``9efd3d8``. The table gives the
+figures of ``make mutant-proofs`` in a fresh clone of commit ``9efd3d8``, which passed in 2
+minutes 51 seconds (5 minutes 55 seconds at commit ``315b045``, with the SMT search and three
+planted faults). CI runs the target since commit ``f875015``; the rehearsal at commit
+``3ae7ed9`` passed it (``signoff.rst``).
 
 Mutant score after the new check
 --------------------------------

@@ -416,6 +416,25 @@ Read from the positions of the clipped window files, the whole run and the four 
 deck. Five independent draws of 111 windows, each uniform over the die, would have covered
 about 370; these overlapped more.
 
+Four more draws, seeds 5 to 8, ran on the same layout (clone of the seventh run at ``65443f6``,
+on the layout that ``make signoff`` built from ``1c0831f``), each with its own ``--out``, from
+02:51 to 03:13 on 23 December, four runs of three threads side by side. Each passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1264 s
+   PASS  drc          3 of 3 items passed, 1272 s
+   PASS  drc          3 of 3 items passed, 1288 s
+   PASS  drc          3 of 3 items passed, 1284 s
+
+The nine draws together covered 278 different windows (252, 263, 271 and 278 after each new
+draw), so each new draw adds fewer than ten. The draws favour the dense windows: the lane strip
+and the north edge come up in nearly every draw, while the windows that were never drawn lie
+mostly over the SRAMs (189 of the 273 are more than half SRAM, 77 wholly). Outside the SRAMs'
+outlines, the 273 unchecked windows hold 9,069 um2 of the die's 30,746 um2, so the deck has now
+run on about 70% of the area outside the SRAMs at least once. It has not run on the whole die,
+and more draws would add little.
+
 Release run at ``65443f6``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -447,3 +466,12 @@ placed DEF, the hand-off views, both equivalence proofs (45 s against the RTL) a
 found in 12 s). A first attempt under ``env -i`` stopped at the long-life views within a
 minute, because ``FLOW_HOME`` was unset there; ``.ci/run`` expects the kit's environment of the
 machine that runs it.
+
+CI rehearsal at ``9efd3d8``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``.ci/run`` in a fresh clone of commit ``9efd3d8`` (the search of the mutant proofs by
+``bmc3``) with an empty HOME, 03:23 to 03:45 on 23 December (22 minutes, beside four DRC draws
+and two searches of one thread each). Every step passed as at ``65443f6``; the mutant proofs
+proved the three properties in 2 to 5 s and found the four planted faults, each replayed to its
+failing assertion, in 3 to 86 s (``column_moving.sed`` at step 148 in 73 s).
