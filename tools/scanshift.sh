@@ -1,18 +1,19 @@
 #!/bin/bash
 # Scan shift simulation in Poppy
 #
-# Usage: tools/scanshift.sh NETLIST OUT_DIR
+# Usage: tools/scanshift.sh NETLIST OUT_DIR [CHAINS]
 # Shifts a pattern through every chain of NETLIST with the kit's cell models (tb/ism_scan_tb.sv) and holds each
-# chain to its length in tests/cases/scan/chains.txt. Exit status: 0 every chain passed, 1 a chain failed, 2 no run.
+# chain to its length in CHAINS (default tests/cases/scan/chains.txt). Exit status: 0 every chain passed, 1 a
+# chain failed, 2 no run.
 
 set -uo pipefail
 
-if [ $# -ne 2 ]; then
-  echo "usage: tools/scanshift.sh NETLIST OUT_DIR" >&2
+if [ $# -lt 2 ] || [ $# -gt 3 ]; then
+  echo "usage: tools/scanshift.sh NETLIST OUT_DIR [CHAINS]" >&2
   exit 2
 fi
 root=$(pwd)
-chains=$root/tests/cases/scan/chains.txt
+chains=$root/${3:-tests/cases/scan/chains.txt}
 threads=4
 budget=900
 start=$SECONDS
