@@ -323,6 +323,8 @@ of a picture's records.
      - channel
    * - ``[216:201]``
      - picture number
+   * - ``[62:32]``
+     - picture cost (new in release 1.1)
    * - ``[30:18]``
      - field decisions among the scored pairs
    * - ``[17:5]``
@@ -335,6 +337,15 @@ of a picture's records.
      - status
 
 Unlisted bits are 0.
+
+The picture cost is a complexity figure for the encoder's rate control. It is the sum, over
+the picture's scored pairs, of the cost of the coding that each pair record gives: ``2 *
+best_frame`` for a frame decision and ``best_top + best_bottom`` for a field decision.
+``field_bias`` is not part of it. The sum covers exactly the pairs counted in bits ``[17:5]``,
+so it is sent with every status and is 0 for a picture with no scored pairs. It is
+unsigned and never saturates: the largest picture of 120 by 34 pairs gives at most 4,080 *
+2 * (2^18 - 1) = 2,139,086,880, which is below 2^31. Release 1.0 sends 0 in these bits, and
+pair records are the same in both releases.
 
 .. list-table:: Picture status
    :header-rows: 1
