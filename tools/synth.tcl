@@ -29,6 +29,11 @@ foreach lib [setting MACRO_LIBS] {
 set_dont_use {*/DFFHQx4_ASAP7_75t_* */DFFLQx4_ASAP7_75t_* */DFFASRHQNx1_ASAP7_75t_* */SDF* */*xp33_ASAP7_75t_*
     */*xp25_ASAP7_75t_* */*xp2_ASAP7_75t_*}
 
+# Bar more cells where a run asks for it
+if {[info exists ::env(SYNTH_DONT_USE)] && $::env(SYNTH_DONT_USE) ne ""} {
+    set_dont_use $::env(SYNTH_DONT_USE)
+}
+
 # Keep every register of the source
 # Sign-off compares the netlist with the RTL register by register, so constant and equal registers stay, and no
 # register holds its complement.
