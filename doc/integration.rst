@@ -137,12 +137,89 @@ Scan
 
 ``scan_en`` selects shift in all 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``. Chains
 0 to 13 run on ``core_clk`` and chains 14 and 15 on ``dec_clk``, and no chain crosses between
-them. The scan flops have only an inverted output, so a chain may invert. Synchroniser stages
-and the three handshake flops (``side_tready``, ``ref_tready``, ``rec_tvalid``) are not
-scanned. In mode ``shift`` both clocks run at 10 ns, ``scan_en`` is high and both resets are
-held inactive. Hold ``scan_en`` low in functional mode. The chain lengths are those of the
-placement's scan report, and ``make scan`` shifts a pattern through every chain of the final
-netlist.
+them. The scan flops have only an inverted output, so a chain may invert. In mode ``shift``
+both clocks run at 10 ns, ``scan_en`` is high and both resets are held inactive. Hold
+``scan_en`` low in functional mode. The chain lengths are those of the placement's scan
+report, and ``make scan`` shifts a pattern through every chain of the final netlist.
+
+Unscanned flip-flops
+~~~~~~~~~~~~~~~~~~~~
+
+The 28 synchroniser stages (two for each of the four reset synchronisers and for each bit of
+the two 5-bit Gray pointers of the side information FIFO) and the three handshake flip-flops
+``side_tready``, ``ref_tready`` and ``rec_tvalid`` stay plain, 31 flip-flops in all. The
+floorplan check fails if any of them is a scan flop.
+
+A scan flop in a synchroniser would put a multiplexer and a second input ahead of the first
+stage, and each stage's output would also feed the next flop of its chain. Sign-off's crossing
+check holds every synchroniser, those of the resets included, to a scheme that allows one
+foreign signal into each first stage, and every stage but the last may feed only the next
+flip-flop.
+
+Each handshake flip-flop is a plain register on its port's clock, which a synchronous clear
+from the synchronised resets drops one edge before the logic behind it resets (design review,
+DR-4 and R-17). None of them has an asynchronous reset, so a scan flop would serve in
+functional mode. Kept plain, each takes its functional input and the clear on every edge, so
+an asserted reset drops the port's handshake even while ``scan_en`` is high.
+
+With one capture edge a scan test can neither set these flops' outputs nor observe their D
+inputs. The table gives what this costs, measured on the release 1.0 final netlist
+(``build/mesarthim_ism/final/final.v``, 98,089 standard cells without fill, decap and taps).
+Fan-in cells are those whose every path ends at one of these D inputs, and fan-out cells lie
+between their outputs and the next scan flop, clock gate, SRAM or port. Faults are two stuck-at
+faults on each connected pin of a standard cell, 675,662 in all. A fault is lost when
+three-valued propagation, with the reset synchronisers at their inactive value and the other
+plain flops unknown, finds that a one-capture test can't activate or observe it, while it can
+with all 31 flops scanned. The propagation ignores reconvergence and no pattern generator was
+run, so the losses are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flip-flops
+     - count
+     - fan-in cells
+     - fan-out cells
+     - faults on the cones' pins, flops included
+     - faults lost
+   * - reset synchroniser stages
+     - 8
+     - 21
+     - 3,394
+     - 27,966
+     - 964 (0.14%)
+   * - pointer synchroniser stages
+     - 20
+     - 10
+     - 399
+     - 2,914
+     - 16,220 (2.40%)
+   * - handshake flip-flops
+     - 3
+     - 26
+     - 333
+     - 3,614
+     - 1,533 (0.23%)
+   * - all
+     - 31
+     - 57
+     - 3,767
+     - 31,764 (4.70%)
+     - 18,553 (2.75%)
+
+The reset losses are the reset nets and the paths that only an asserted reset selects. The
+pointer losses lie mostly outside the cones. With the synchronised write pointer unknown the
+FIFO can't be made to pop, so its 16-word read multiplexer is not observed. Of the handshake
+losses, 1,027 are the hold path of the ``rec_`` register slice, whose load enable
+``rec_tready || !rec_tvalid`` can't be held low while ``rec_tvalid`` is unknown.
+
+Other patterns can reach these faults, but none has been generated or fault-simulated. A reset
+test that asserts each reset pin with ``scan_en`` low and then unloads the chains would cover
+the reset paths, and sign-off runs the bench's reset runs on the final netlist. Two more
+capture edges would load the pointer synchronisers from the scanned Gray pointers, so that the
+FIFO can pop. Strobing the three handshake ports after the capture edge would observe their D
+inputs (187 of the 1,533 faults), and one more capture edge would set ``rec_tvalid`` for the
+hold path.
 
 Supplies and power
 ------------------
