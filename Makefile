@@ -368,17 +368,187 @@ ci:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/place/placed.def --out build/signoff/early_placed
 	$(MAKE) equiv equiv-bad
 	$(MAKE) mutant-proofs
+	$(MAKE) eco-function eco-bench-bad
+	$(MAKE) eco-final eco-check eco-gate eco-scan eco-equiv
 
 # Whole sign-off on the design rebuilt to GDS, with the project's own checks
 # The own checks keep going past a failure, and the sign-off command runs after them all, so that one run shows
 # everything still open. The command takes about 25 minutes and must run alone.
 # SIGNOFF_ARGS passes options to it, such as --record after a change that moves the recorded figures.
+# Release 1.0 alone: make signoff-1.0
 OWN_CHECKS := check gate clocks xcheck-netlist scan equiv handoff-timing
-signoff: $(BUILD)/final/final.gds $(HANDOFF)/SHA256SUMS
+.PHONY: signoff-1.0
+signoff-1.0: $(BUILD)/final/final.gds $(HANDOFF)/SHA256SUMS
 	rm -f $(BUILD)/own_checks.failed
 	$(MAKE) -k $(OWN_CHECKS) || touch $(BUILD)/own_checks.failed
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/whole
 	@if [ -f $(BUILD)/own_checks.failed ]; then echo "signoff: one of $(OWN_CHECKS) failed"; exit 1; fi
 
+# Release 1.1: the release 1.0 layout, the ECO on it, the own checks on the ECO layout and the whole sign-off
+ECO_OWN_CHECKS := eco-check eco-gate eco-clocks eco-xcheck eco-scan eco-equiv eco-handoff
+signoff: $(ECO_BUILD)/final/final.gds
+	rm -f $(ECO_BUILD)/own_checks.failed
+	$(MAKE) -k $(ECO_OWN_CHECKS) || touch $(ECO_BUILD)/own_checks.failed
+	signoff run signoff/$(DESIGN)_1_1.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/whole_1_1
+	@if [ -f $(ECO_BUILD)/own_checks.failed ]; then echo "signoff: one of $(ECO_OWN_CHECKS) failed"; exit 1; fi
+
 clean:
 	rm -rf $(BUILD)
+
+# Release 1.1: the picture cost, as a functional ECO on the release 1.0 layout
+# The release 1.0 sources, constraints and flow stay as they are. The ECO's RTL, model and bench changes are patches
+# in eco/, applied to a copy of the sources in build/release_1_1, where the patched model also writes the test cases.
+ECO_SRC := build/release_1_1
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCE_STAMP := $(ECO_SRC)/eco_stamps/source.sum
+$(ECO_SOURCE_STAMP): FORCE $(ECO_PATCHES) $(RTL) $(wildcard model/*.py) $(wildcard tb/*.sv)
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_PATCHES) $(RTL) $(wildcard model/*.py) $(wildcard tb/*.sv) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+.PHONY: eco-source
+eco-source: $(ECO_SRC)/source.done
+$(ECO_SRC)/source.done: $(ECO_SOURCE_STAMP)
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO_SRC)/tests
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl model tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done
+	python3 $(ECO_SRC)/model/gen_cases.py > $(ECO_SRC)/cases.log
+	cp $< $@
+
+# The patched RTL, synthesized alone with the release 1.0 script and settings
+ECO_BUILD := build/release_1_1
+ECO_RTL := $(RTL:rtl/%=$(ECO_SRC)/rtl/%)
+ECO_STAMPS := $(ECO_BUILD)/eco_stamps
+define eco_fingerprint
+$(ECO_STAMPS)/$(1).sum: FORCE $(2)
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo "$(3)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+# The full adder, half adder and majority cells are barred here: their weak outputs missed the slew limit on the
+# placed wires of the copied cones, and repair then strung buffers between them.
+ECO_DONT_USE := */FAx1_ASAP7_75t_* */HAxp5_ASAP7_75t_* */MAJIxp5_ASAP7_75t_* */MAJx2_ASAP7_75t_* */MAJx3_ASAP7_75t_*
+ECO_SYNTH_SDC := constraints/$(DESIGN)_1_1_synth.sdc
+$(eval $(call eco_fingerprint,synth,$(ECO_SRC)/source.done $(SDC) $(ECO_SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(VIEWS)/views.done,LANES=$(LANES) $(ECO_DONT_USE)))
+$(eval $(call eco_fingerprint,patch,$(BUILD)/final/final.gds $(BUILD)/synth/synth.v $(ECO_BUILD)/synth/synth.v \
+	scripts/eco_cones.py flow/eco_patch.tcl tests/cases/scan/chains_1_1.txt flow/extract.tcl $(LAYOUT),))
+$(eval $(call eco_fingerprint,timing,$(ECO_BUILD)/eco_patch/eco_patch.odb flow/eco_timing.tcl flow/extract.tcl $(LAYOUT),))
+$(eval $(call eco_fingerprint,final,$(ECO_BUILD)/eco/eco.odb flow/final.tcl flow/extract.tcl scripts/gds_merge.py $(LAYOUT),))
+
+.PHONY: eco-synth eco-patch eco-timing eco-final
+eco-synth: $(ECO_BUILD)/synth/synth.v
+$(ECO_BUILD)/synth/synth.v: $(ECO_STAMPS)/synth.sum
+	mkdir -p $(ECO_BUILD)/synth $(ECO_BUILD)/logs
+	SYNTH_DIR=$(ECO_BUILD)/synth TOP=$(DESIGN) LANES=$(LANES) ISM_MODE=func RTL_FILES="$(ECO_RTL)" \
+	    SYNTH_DONT_USE="$(ECO_DONT_USE)" SDC_FILE=$(ECO_SYNTH_SDC) \
+	    SYNTH_LIBS="$(SYNTH_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
+	    $(SYNTH_RUN) > $(ECO_BUILD)/logs/synth.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/synth.log; exit 1)
+	tclsh scripts/cell_counts.tcl $@ | tee $(ECO_BUILD)/synth/cells_by_unit.txt
+
+# Changed cones copied into the routed release 1.0 layout, placed, stitched and routed
+eco-patch: $(ECO_BUILD)/eco_patch/eco_patch.odb
+$(ECO_BUILD)/eco_patch/eco_patch.odb: $(ECO_STAMPS)/patch.sum
+	rm -rf $(ECO_BUILD)/eco_patch
+	mkdir -p $(ECO_BUILD)/eco_patch $(ECO_BUILD)/logs
+	python3 scripts/eco_cones.py $(BUILD)/synth/synth.v $(ECO_BUILD)/synth/synth.v --liberty $(VIEWS) \
+	    --layout-def $(BUILD)/final/final.def --tcl $(ECO_BUILD)/eco_patch/edits.tcl > $(ECO_BUILD)/logs/eco_cones.log \
+	    || (tail -20 $(ECO_BUILD)/logs/eco_cones.log; exit 1)
+	grep -v "^eco_cones: changed" $(ECO_BUILD)/logs/eco_cones.log
+	ECO_START_DB=$(BUILD)/final/final.odb BUILD_DIR=$(ECO_BUILD) $(PNR_RUN) flow/eco_patch.tcl \
+	    > $(ECO_BUILD)/logs/eco_patch.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/eco_patch.log; exit 1)
+	grep -E "^(eco_patch|scan_stitch):" $(ECO_BUILD)/logs/eco_patch.log
+	cat $(ECO_BUILD)/eco_patch/summary.rpt
+	EXTRACT_DEF=$(ECO_BUILD)/eco_patch/eco_patch.def $(EXTRACT) > $(ECO_BUILD)/logs/eco_patch_extract.log 2>&1 \
+	    || (tail -20 $(ECO_BUILD)/logs/eco_patch_extract.log; exit 1)
+	grep "^extract:" $(ECO_BUILD)/logs/eco_patch_extract.log
+
+# Timing rounds on the patched layout, each on sign-off's extraction of the round before, until one is clean
+eco-timing: $(ECO_BUILD)/eco/eco.odb
+$(ECO_BUILD)/eco/eco.odb: $(ECO_STAMPS)/timing.sum
+	rm -rf $(ECO_BUILD)/eco
+	mkdir -p $(ECO_BUILD)/eco
+	@last=$(ECO_BUILD)/eco_patch/eco_patch; \
+	for round in 1 2 3 4 5; do \
+	    log=$(ECO_BUILD)/logs/eco_timing_$$round.log; \
+	    ECO_ROUND=$$round BUILD_DIR=$(ECO_BUILD) $(PNR_RUN) flow/eco_timing.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    grep -E "^eco_timing:" $$log; \
+	    if grep -q "^eco_timing: round $$round clean" $$log; then break; fi; \
+	    if [ $$round -eq 5 ]; then echo "eco_timing: the last round was not timed again, the final timing judges it"; fi; \
+	    last=$(ECO_BUILD)/eco/eco_$$round; \
+	    EXTRACT_DEF=$$last.def $(EXTRACT) > $(ECO_BUILD)/logs/eco_timing_extract_$$round.log 2>&1 \
+	        || { tail -20 $(ECO_BUILD)/logs/eco_timing_extract_$$round.log; exit 1; }; \
+	done; \
+	echo "eco_timing: keeping $$last.odb"; cp $$last.odb $@
+	cat $(ECO_BUILD)/eco/summary.rpt
+
+# Fill, final views and GDS of the ECO layout, with the release 1.0 final stage
+eco-final: $(ECO_BUILD)/final/final.gds
+$(ECO_BUILD)/final/final.gds: $(ECO_STAMPS)/final.sum
+	BUILD_DIR=$(ECO_BUILD) $(PNR_RUN) flow/final.tcl > $(ECO_BUILD)/logs/final.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/final.log; exit 1)
+	klayout -zz -rd design=$(DESIGN) -rd def_file=$(ECO_BUILD)/final/final.def -rd lef_files="$(KIT_LEFS)" \
+	    -rd gds_files="$(KIT_GDS)" -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd allow_empty='fakeram.*' \
+	    -rd out_file=$(ECO_BUILD)/final/final_part.gds -r scripts/gds_merge.py > $(ECO_BUILD)/logs/gds.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/gds.log; exit 1)
+	mv $(ECO_BUILD)/final/final_part.gds $@
+	grep "^gds_merge: wrote" $(ECO_BUILD)/logs/gds.log
+	EXTRACT_DEF=$(ECO_BUILD)/final/final.def $(EXTRACT) > $(ECO_BUILD)/logs/final_extract.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/final_extract.log; exit 1)
+	grep "^extract:" $(ECO_BUILD)/logs/final_extract.log
+
+# The project's own checks on the ECO layout
+# The release 1.0 targets run on the ECO's build folder, with its final GDS taken as built.
+ECO_MAKE = $(MAKE) -o $(ECO_BUILD)/final/final.gds BUILD=$(ECO_BUILD)
+.PHONY: eco-check eco-gate eco-clocks eco-xcheck eco-scan eco-equiv eco-handoff eco-function
+eco-check: $(ECO_BUILD)/final/final.gds scripts/check_floorplan.tcl
+	CHECK_DEF=$(ECO_BUILD)/final/final.def START_DEF=$(BUILD)/floorplan/floorplan.def \
+	    openroad -exit -no_splash scripts/check_floorplan.tcl > $(ECO_BUILD)/logs/check_floorplan.log 2>&1; \
+	    status=$$?; grep "^check_floorplan:" $(ECO_BUILD)/logs/check_floorplan.log; exit $$status
+eco-gate: $(ECO_BUILD)/final/final.gds
+	$(ECO_MAKE) timing
+	python3 scripts/stage_gate.py --stage eco_patch --report $(ECO_BUILD)/eco_patch/summary.rpt --figures drc
+	python3 scripts/stage_gate.py --stage eco --report $(ECO_BUILD)/eco/summary.rpt --figures drc
+	python3 scripts/stage_gate.py --stage final --report $(ECO_BUILD)/final/summary.rpt --figures unrouted
+	@status=0; for run in $(TIMING_RUNS); do \
+	    python3 scripts/stage_gate.py --stage final --report $(ECO_BUILD)/final/timing/summary_$$run.rpt \
+	    --figures setup_wns hold_wns limits || status=1; \
+	done; exit $$status
+eco-clocks: $(ECO_BUILD)/final/final.gds
+	$(ECO_MAKE) clocks
+eco-xcheck: $(ECO_BUILD)/final/final.gds
+	tools/xcheck.sh build/xcheck/eco_rtl eco/rtl.patch
+	tools/xcheck.sh build/xcheck/eco_netlist --netlist $(ECO_BUILD)/final/final.v
+eco-scan: $(ECO_BUILD)/final/final.gds
+	tools/scanshift.sh $(ECO_BUILD)/final/final.v build/scan/eco tests/cases/scan/chains_1_1.txt
+eco-handoff: $(ECO_BUILD)/final/final.gds
+	$(ECO_MAKE) handoff handoff-timing
+
+# Equivalence of the ECO layout with the patched RTL, in two proofs
+# The patched RTL's netlist is proven equal to the RTL, and the ECO's final netlist to that netlist register by
+# register, as for release 1.0.
+eco-equiv: $(ECO_BUILD)/final/final.gds
+	LANES=$(LANES) RTL_FILES="$(ECO_RTL)" SYNTH_LIBS="$(SYNTH_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
+	    tools/equiv.sh $(ECO_BUILD)/synth/synth.v build/equiv/eco_synth
+	tools/equiv_layout.sh $(ECO_BUILD)/synth/synth.v $(ECO_BUILD)/final/final.odb build/equiv/eco_final
+
+# The release 1.1 bench on copies of its RTL with a wrong picture cost must fail
+ECO_BAD := build/eco_bench_bad
+ECO_BAD_CASES := cost_with_bias cost_kept
+.PHONY: eco-bench-bad
+eco-bench-bad: $(ECO_SRC)/source.done $(ECO_BAD_CASES:%=tests/cases/eco/%.sed)
+	@for bad in $(ECO_BAD_CASES); do \
+	    out=$(ECO_BAD)/$$bad; rm -rf $$out; mkdir -p $$out/rtl; \
+	    cp $(ECO_SRC)/rtl/*.sv $$out/rtl/; \
+	    sed -f tests/cases/eco/$$bad.sed $(ECO_SRC)/rtl/ism_consolidate.sv > $$out/rtl/ism_consolidate.sv; \
+	    if cmp -s $(ECO_SRC)/rtl/ism_consolidate.sv $$out/rtl/ism_consolidate.sv; then \
+	        echo "eco-bench-bad: $$bad.sed changed nothing"; exit 1; fi; \
+	    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module ism_tb --timescale 1ns/1ps \
+	        -Mdir $$out/obj -j 4 $(patsubst rtl/%,$$out/rtl/%,$(RTL)) sim/*.v sim/cells/*.v $(ECO_SRC)/tb/ism_tb.sv \
+	        > $$out/build.log 2>&1 || { tail -20 $$out/build.log; exit 1; }; \
+	    if $$out/obj/Vism_tb +test=workload +period_ns=0.952 > $$out/workload.log 2>&1; then \
+	        echo "eco-bench-bad: the bench passed $$bad.sed"; exit 1; fi; \
+	    grep "^BENCH FAIL .*picture cost" $$out/workload.log || exit 1; \
+	    echo "eco-bench-bad: the bench failed on $$bad.sed, as it must"; \
+	done
+
+# Testbench, coverage and mutants of release 1.1
+eco-function: $(VIEWS)/views.done $(ECO_SRC)/source.done
+	signoff run signoff/$(DESIGN)_1_1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out build/signoff/eco_function
