@@ -566,12 +566,32 @@ dict for {inst anchor} $load_anchor {
     set anchor_of($inst) $anchor
 }
 
-# Place the buffers on start nets first, beside their drivers
-# Placed after the new flops, they were pushed up to 21 um away, and their start nets reached 105 ps of slew.
-foreach inst $tap_insts {
-    set point($inst) [$inst getOrigin]
+# Place the buffers on start nets first, beside a pin of their start net
+# A buffer 20 um from its start net added enough wire to take the net to 105 ps of slew. Each buffer tries the
+# start net's driver first and then each of its loads, until one has a free site within 3 um.
+set tap_reach 3000
+set waiting $tap_insts
+for {set attempt 0} {$attempt < 8 && [llength $waiting]} {incr attempt} {
+    foreach inst $waiting {
+        set net [[$inst findITerm A] getNet]
+        set pins [concat [list [$net getFirstOutput]] [lmap iterm [$net getITerms] {
+            expr {[$iterm isInputSignal] && [$iterm getInst] ne $inst ? $iterm : [continue]}}]]
+        set pin [lindex $pins [expr {min($attempt, [llength $pins] - 1)}]]
+        if {$pin eq "NULL"} {
+            set pin [lindex $pins end]
+        }
+        lassign [$pin getAvgXY] found x y
+        set point($inst) [list $x $y]
+        set anchor_of($inst) $point($inst)
+    }
+    set waiting [place_in_gaps $waiting $tap_reach]
 }
-place_in_gaps $tap_insts
+if {[llength $waiting]} {
+    foreach inst $waiting {
+        set point($inst) [$inst getOrigin]
+    }
+    place_in_gaps $waiting
+}
 set placed_taps [llength $tap_insts]
 
 # Hang each new flop on a clock leaf buffer and place it beside that buffer
