@@ -283,18 +283,21 @@ foreach port {side_tready ref_tready rec_tvalid} {
 }
 
 # Routing layers: signal wires on M1 to M7 only
+# The DEF's signal routes are read as text, since the database gives a wire's shapes only through a decoder.
 set high 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach {layer} [lmap shape [$wire getShapes] {[$shape getTechLayer] getName}] {
-        if {$layer in {M8 M9 V7 V8}} {
-            incr high
-        }
+set inside 0
+set handle [open $::env(CHECK_DEF)]
+while {[gets $handle line] >= 0} {
+    if {[string match "NETS *" $line]} {
+        set inside 1
+    } elseif {[string match "END NETS*" $line]} {
+        break
+    } elseif {$inside} {
+        incr high [regexp -all {(?:ROUTED|NEW) M[89] } $line]
     }
 }
-verdict [expr {$high == 0}] "no signal wire on M8 or M9 ($high shapes)"
+close $handle
+verdict [expr {$high == 0}] "no signal wire on M8 or M9 ($high segments)"
 
 # Flow settings: signals up to M7, the grid up to M9
 set handle [open flow/settings.tcl]
