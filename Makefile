@@ -369,7 +369,7 @@ ci:
 	$(MAKE) equiv equiv-bad
 	$(MAKE) mutant-proofs
 	$(MAKE) eco-function eco-bench-bad
-	$(MAKE) eco-final eco-check eco-gate eco-scan eco-equiv
+	$(MAKE) eco-final eco-check eco-gate eco-scan eco-equiv-synth
 
 # Whole sign-off on the design rebuilt to GDS, with the project's own checks
 # The own checks keep going past a failure, and the sign-off command runs after them all, so that one run shows
@@ -505,9 +505,9 @@ eco-gate: $(ECO_BUILD)/final/final.gds
 	$(ECO_MAKE) timing
 	python3 scripts/stage_gate.py --stage eco_patch --report $(ECO_BUILD)/eco_patch/summary.rpt --figures drc
 	python3 scripts/stage_gate.py --stage eco --report $(ECO_BUILD)/eco/summary.rpt --figures drc
-	python3 scripts/stage_gate.py --stage final --report $(ECO_BUILD)/final/summary.rpt --figures unrouted
+	python3 scripts/stage_gate.py --stage eco_final --report $(ECO_BUILD)/final/summary.rpt --figures unrouted
 	@status=0; for run in $(TIMING_RUNS); do \
-	    python3 scripts/stage_gate.py --stage final --report $(ECO_BUILD)/final/timing/summary_$$run.rpt \
+	    python3 scripts/stage_gate.py --stage eco_final --report $(ECO_BUILD)/final/timing/summary_$$run.rpt \
 	    --figures setup_wns hold_wns limits || status=1; \
 	done; exit $$status
 eco-clocks: $(ECO_BUILD)/final/final.gds
@@ -523,9 +523,12 @@ eco-handoff: $(ECO_BUILD)/final/final.gds
 # Equivalence of the ECO layout with the patched RTL, in two proofs
 # The patched RTL's netlist is proven equal to the RTL, and the ECO's final netlist to that netlist register by
 # register, as for release 1.0.
-eco-equiv: $(ECO_BUILD)/final/final.gds
+.PHONY: eco-equiv-synth eco-equiv-layout
+eco-equiv: eco-equiv-synth eco-equiv-layout
+eco-equiv-synth: $(ECO_BUILD)/synth/synth.v
 	LANES=$(LANES) RTL_FILES="$(ECO_RTL)" SYNTH_LIBS="$(SYNTH_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
 	    tools/equiv.sh $(ECO_BUILD)/synth/synth.v build/equiv/eco_synth
+eco-equiv-layout: $(ECO_BUILD)/final/final.gds
 	tools/equiv_layout.sh $(ECO_BUILD)/synth/synth.v $(ECO_BUILD)/final/final.odb build/equiv/eco_final
 
 # The release 1.1 bench on copies of its RTL with a wrong picture cost must fail

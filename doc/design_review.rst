@@ -5,7 +5,9 @@ The plan was reviewed against the statement of work before any design work, by r
 had no part in it and got only the requirements and the plan. A second review of the plan
 added three cases (R-16 to R-18), and a review of the lower macro arrangement for the 62%
 outline added FP-1 to FP-8. That arrangement missed setup by 102 ps, and a review of the
-second one, with the spine along the south edge, added FP-9 to FP-18. Each row gives the failing case, its severity, the fix now
+second one, with the spine along the south edge, added FP-9 to FP-18. The release 1.1
+change and its ECO plan (``eco.rst``) were given with the requirements to one more reviewer,
+whose findings are ECO-1 to ECO-7. Each row gives the failing case, its severity, the fix now
 in the specification, and the test or run that covers it. Bench runs are named by their
 ``+test=`` argument (see ``design.json``).
 
@@ -243,3 +245,55 @@ in the specification, and the test or run that covers it. Bench runs are named b
      - minor
      - corrected
      - the plan
+   * - ECO-1
+     - a scan detour spliced straight into a chain drives 100 to 180 um of new wire from an
+       old flip-flop output: 20 fF more on the QN of ``u_lane[1].diff_y[41]`` takes its lane
+       path from +108.5 to -36.3 ps with 254 ps of slew, and repair could not touch it
+     - serious
+     - each detour starts at a new buffer beside the hop's flip-flop and returns through a
+       new buffer beside the last new flip-flop, so only new nets run the detour's length
+     - ECO stage log (14 chains, two buffers each), ECO timing rounds and sign-off timing of
+       the ECO layout
+   * - ECO-2
+     - the adder path was estimated at 350 ps of logic; the patched netlist gives 675 ps from
+       ``best_cost[36]`` to ``cost_sum[27]`` at zero wire, so the margin is tens of ps once
+       placed, and the mean-of-pins placement pulled ``cost_sum`` 155 um away
+     - serious
+     - the chosen cost is registered (``pair_cost``) and added to ``cost_sum`` one cycle
+       later, which splits the path in two; the ECO synthesis bounds both paths to 400 ps;
+       the adder cluster is anchored next to the cells that feed it and put into the free
+       sites nearest to them
+     - ``cost_in_time`` assertion in every bench run, ECO stage log, new-path slack in the
+       ECO run record
+   * - ECO-3
+     - five of the changed registers (``rec_data[45:47]``, ``[61:62]``) sit at the east edge,
+       not beside the other 26
+     - minor
+     - the plan gives both groups; each register's load gates are placed at the register
+     - ECO stage log (load gates at their registers)
+   * - ECO-4
+     - 4,080 * 2 * (2^18 - 1) is 2,139,086,880, not the figure first written
+     - minor
+     - corrected in the interface specification
+     - bench case of the largest picture
+   * - ECO-5
+     - matching cone nets to layout nets by 4,096 random patterns can take a near-constant net
+       for another, and only the proof against ``files.synth`` at sign-off would show it
+     - minor
+     - nets with fewer than 64 ones or zeros are never matched, a net of the same name and
+       values is preferred, and the ECO layout is proven against the patched netlist by the
+       project's own equivalence check as well as by sign-off
+     - ``make eco-equiv``, sign-off ``equiv``
+   * - ECO-6
+     - removing all fill takes out 58,989 cells that the ``[frozen]`` table and the goals do
+       not mention
+     - minor
+     - the frozen comparison was run on the ECO layout: it leaves fill out, so the removed
+       and re-inserted fill needs no exception, and only the 41 swept gates and the new
+       flip-flops are listed
+     - sign-off ``frozen`` of the ECO run (0 cells moved, 41 removed)
+   * - ECO-7
+     - the splice touches 14 feed nets and 31 flip-flop outputs, not the 28 links counted
+     - minor
+     - the net count of the plan is corrected
+     - the ECO stage's count of touched nets

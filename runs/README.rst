@@ -310,3 +310,13 @@ The records beside this file give the paths, the diagnosis and what followed.
      - 0
      - 
      - 24 minutes, every step passed
+   * - release 1.1 ECO on the release 1.0 layout
+     - ``12376f3``
+     - ECO, timing rounds, final
+     - +8.5
+     - 0
+     - +8.1
+     - 
+     - 0
+     - 13,578
+     - ``eco.rst``
