@@ -205,6 +205,7 @@ Own checks
   mismatch ... in: picture cost``, as they must.
 * Hand-off views and their timing models against the block (``make eco-handoff``): every model
   agrees, largest difference +5.25 ps (``rec_tready`` hold, pessimistic).
+* Routed picture of the ECO layout: ``runs/routed_1_1.png`` (``make picture-routed`` on the ECO build).
 * Not run: the four-state reset check (``make eco-xcheck``) and the proof of the ECO layout
   against the patched netlist (``make eco-equiv-layout``).
 
