@@ -4,6 +4,10 @@
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_RUN = gatesyn $(SYNTH_SCRIPT)
 
+# Release 1.1 synthesizes with a copy that records and reuses the operators of a run
+SYNTH_SCRIPT_1_1 := tools/synth_1_1.tcl
+SYNTH_RUN_1_1 = gatesyn $(SYNTH_SCRIPT_1_1)
+
 # Layout stages are OpenROAD Tcl scripts
 PNR_RUN = laypnr -exit
 
