@@ -425,24 +425,47 @@ $(ECO_STAMPS)/$(1).sum: FORCE $(2)
 	@{ sha256sum $(2); echo "$(3)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
-# The full adder, half adder and majority cells are barred here: their weak outputs missed the slew limit on the
-# placed wires of the copied cones, and repair then strung buffers between them.
-ECO_DONT_USE := */FAx1_ASAP7_75t_* */HAxp5_ASAP7_75t_* */MAJIxp5_ASAP7_75t_* */MAJx2_ASAP7_75t_* */MAJx3_ASAP7_75t_*
+# The release 1.0 synthesis runs again first and records how it built each operator. The patched RTL is then built
+# with the same operators wherever they are unchanged, so that the netlist keeps the structure of the release 1.0
+# layout outside the changed cones, as the equivalence of the ECO layout with it needs.
 ECO_SYNTH_SDC := constraints/$(DESIGN)_1_1_synth.sdc
-$(eval $(call eco_fingerprint,synth,$(ECO_SRC)/source.done $(SDC) $(ECO_SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(VIEWS)/views.done,LANES=$(LANES) $(ECO_DONT_USE)))
+ECO_ROUTE_FILES := flow/eco_nets.tcl flow/eco_route.tcl flow/eco_load.tcl scripts/eco_splice.py
+$(eval $(call eco_fingerprint,synth_ref,$(BUILD)/synth/synth.v $(RTL) $(SDC) $(SYNTH_SCRIPT_1_1) tools/tools.mk $(VIEWS)/views.done,LANES=$(LANES)))
+$(eval $(call eco_fingerprint,synth,$(ECO_SRC)/source.done $(ECO_BUILD)/synth_ref/choices.txt $(SDC) $(ECO_SYNTH_SDC) $(SYNTH_SCRIPT_1_1) tools/tools.mk $(VIEWS)/views.done,LANES=$(LANES)))
 $(eval $(call eco_fingerprint,patch,$(BUILD)/final/final.gds $(BUILD)/synth/synth.v $(ECO_BUILD)/synth/synth.v \
-	scripts/eco_cones.py flow/eco_patch.tcl tests/cases/scan/chains_1_1.txt flow/extract.tcl $(LAYOUT),))
-$(eval $(call eco_fingerprint,timing,$(ECO_BUILD)/eco_patch/eco_patch.odb flow/eco_timing.tcl flow/extract.tcl $(LAYOUT),))
+	scripts/eco_cones.py flow/eco_patch.tcl tests/cases/scan/chains_1_1.txt flow/extract.tcl $(ECO_ROUTE_FILES) $(LAYOUT),))
+$(eval $(call eco_fingerprint,timing,$(ECO_BUILD)/eco_patch/eco_patch.odb flow/eco_timing.tcl flow/extract.tcl $(ECO_ROUTE_FILES) $(LAYOUT),))
+
+# Route the nets that an ECO stage changed, with every other wire held, splice them into the stage's DEF and load it
+# Arguments: the stage's DEF without those wires, the output path without extension, the stage's summary
+define eco_route
+ECO_ROUTE_IN=$(1) ECO_ROUTE_OUT=$(2) ECO_ROUTE_LOG=$(2).route.log $(PNR_RUN) flow/eco_route.tcl > $(2).route.log 2>&1 || { tail -20 $(2).route.log; exit 1; }; \
+	grep "^eco_route:" $(2).route.log | grep -v " unrouted$$"; \
+	python3 scripts/eco_splice.py $(1) $(2).routed.def $(2).def > $(2).splice.log 2>&1 || { tail -20 $(2).splice.log; exit 1; }; \
+	rm $(2).routed.def; \
+	ECO_LOAD_DEF=$(2).def ECO_LOAD_ODB=$(2).odb ECO_LOAD_DRC=$(2).drc.rpt ECO_LOAD_SUMMARY=$(3) \
+	    $(PNR_RUN) flow/eco_load.tcl > $(2).load.log 2>&1 || { tail -20 $(2).load.log; exit 1; }; \
+	grep "^eco_load:" $(2).load.log
+endef
 $(eval $(call eco_fingerprint,final,$(ECO_BUILD)/eco/eco.odb flow/final.tcl flow/extract.tcl scripts/gds_merge.py $(LAYOUT),))
 
 .PHONY: eco-synth eco-patch eco-timing eco-final
+$(ECO_BUILD)/synth_ref/choices.txt: $(ECO_STAMPS)/synth_ref.sum
+	mkdir -p $(ECO_BUILD)/synth_ref $(ECO_BUILD)/logs
+	SYNTH_DIR=$(ECO_BUILD)/synth_ref SYNTH_CHOICES=$@.new TOP=$(DESIGN) LANES=$(LANES) ISM_MODE=func RTL_FILES="$(RTL)" \
+	    SYNTH_LIBS="$(SYNTH_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
+	    $(SYNTH_RUN_1_1) > $(ECO_BUILD)/logs/synth_ref.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/synth_ref.log; exit 1)
+	cmp $(ECO_BUILD)/synth_ref/synth.v $(BUILD)/synth/synth.v \
+	    || (echo "eco-synth: the release 1.0 synthesis did not repeat its netlist, so its record does not fit the layout"; exit 1)
+	mv $@.new $@
 eco-synth: $(ECO_BUILD)/synth/synth.v
 $(ECO_BUILD)/synth/synth.v: $(ECO_STAMPS)/synth.sum
 	mkdir -p $(ECO_BUILD)/synth $(ECO_BUILD)/logs
 	SYNTH_DIR=$(ECO_BUILD)/synth TOP=$(DESIGN) LANES=$(LANES) ISM_MODE=func RTL_FILES="$(ECO_RTL)" \
-	    SYNTH_DONT_USE="$(ECO_DONT_USE)" SDC_FILE=$(ECO_SYNTH_SDC) \
+	    SYNTH_LIKE=$(ECO_BUILD)/synth_ref/choices.txt SDC_FILE=$(ECO_SYNTH_SDC) \
 	    SYNTH_LIBS="$(SYNTH_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
-	    $(SYNTH_RUN) > $(ECO_BUILD)/logs/synth.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/synth.log; exit 1)
+	    $(SYNTH_RUN_1_1) > $(ECO_BUILD)/logs/synth.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/synth.log; exit 1)
+	grep "FLOW-063" $(ECO_BUILD)/logs/synth.log
 	tclsh scripts/cell_counts.tcl $@ | tee $(ECO_BUILD)/synth/cells_by_unit.txt
 
 # Changed cones copied into the routed release 1.0 layout, placed, stitched and routed
@@ -457,6 +480,7 @@ $(ECO_BUILD)/eco_patch/eco_patch.odb: $(ECO_STAMPS)/patch.sum
 	ECO_START_DB=$(BUILD)/final/final.odb BUILD_DIR=$(ECO_BUILD) $(PNR_RUN) flow/eco_patch.tcl \
 	    > $(ECO_BUILD)/logs/eco_patch.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/eco_patch.log; exit 1)
 	grep -E "^(eco_patch|scan_stitch):" $(ECO_BUILD)/logs/eco_patch.log
+	@$(call eco_route,$(ECO_BUILD)/eco_patch/eco_patch_placed.def,$(ECO_BUILD)/eco_patch/eco_patch,$(ECO_BUILD)/eco_patch/summary.rpt)
 	cat $(ECO_BUILD)/eco_patch/summary.rpt
 	EXTRACT_DEF=$(ECO_BUILD)/eco_patch/eco_patch.def $(EXTRACT) > $(ECO_BUILD)/logs/eco_patch_extract.log 2>&1 \
 	    || (tail -20 $(ECO_BUILD)/logs/eco_patch_extract.log; exit 1)
@@ -475,6 +499,7 @@ $(ECO_BUILD)/eco/eco.odb: $(ECO_STAMPS)/timing.sum
 	    if grep -q "^eco_timing: round $$round clean" $$log; then break; fi; \
 	    if [ $$round -eq 5 ]; then echo "eco_timing: the last round was not timed again, the final timing judges it"; fi; \
 	    last=$(ECO_BUILD)/eco/eco_$$round; \
+	    $(call eco_route,$${last}_placed.def,$$last,$(ECO_BUILD)/eco/summary.rpt); \
 	    EXTRACT_DEF=$$last.def $(EXTRACT) > $(ECO_BUILD)/logs/eco_timing_extract_$$round.log 2>&1 \
 	        || { tail -20 $(ECO_BUILD)/logs/eco_timing_extract_$$round.log; exit 1; }; \
 	done; \

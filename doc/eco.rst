@@ -36,13 +36,19 @@ constraints and flow stay those of release 1.0.
 Cones that change
 -----------------
 
-The patched RTL is synthesized alone with the release 1.0 script (``build/release_1_1/synth/
-synth.v``, the ECO's ``files.synth``), with two settings of its own. The full adder, half
-adder and majority cells are barred, and ``constraints/mesarthim_ism_1_1_synth.sdc`` bounds the
-paths into ``pair_cost`` and ``cost_sum`` to 400 ps for synthesis only. Synthesis sizes for
-wires of no length, and with the release 1.0 settings it built ripple adders of weak cells
-that missed the clock by about 600 ps once placed. The layout and sign-off time these paths
-against the clock alone.
+The patched RTL is synthesized alone (``build/release_1_1/synth/synth.v``, the ECO's
+``files.synth``) with a copy of the release 1.0 script that can keep the way an earlier run
+built its operators. The release 1.0 synthesis is first run again, and it writes the same
+netlist as the one the layout was made from, together with a record of how it built each
+adder, multiplier and compare. The patched RTL is then built with those operators wherever
+they are unchanged (359 of its 364 operators), so that its multipliers and adders outside the
+new logic have the structure of the release 1.0 layout. An earlier run without that record,
+and with the full adder and majority cells barred, built the candidate scaler's multipliers
+differently, and sign-off's equivalence check could not decide 83 of their registers against
+the layout. ``constraints/mesarthim_ism_1_1_synth.sdc`` bounds the paths into ``pair_cost``
+and ``cost_sum`` to 400 ps for synthesis only. Synthesis sizes for wires of no length, and
+with the release 1.0 constraints it built ripple adders of weak cells that missed the clock by
+about 600 ps once placed. The layout and sign-off time these paths against the clock alone.
 
 ``scripts/eco_cones.py`` then compares the new netlist with the release 1.0 netlist. It
 simulates both on 4,096 random patterns, with the same values on every register output, port
@@ -64,9 +70,9 @@ suggest.
    * - registers whose data input changed (``rec_data[62:32]``)
      - 31
    * - gates copied from the new netlist
-     - 564
+     - 460
    * - cone inputs taken from nets of the layout
-     - 162
+     - 144
    * - outputs, macro inputs or removed registers that changed
      - 0
 
@@ -79,7 +85,13 @@ Placement
 The fill cells are removed, every start cell is fixed, and the copied gates take the next
 full-drive size of their function, because the half-drive gates of the netlist missed the
 slew limit on placed wires. Each start net that feeds the new logic does so through a new
-buffer at its driver, so that it gains only a short stub and keeps its timing. The new logic
+buffer beside one of its pins, so that it gains only a short stub and keeps its timing. The
+buffer takes the first free site within 3 um of the net's driver or of one of its loads. The
+rows around ``best_cost`` and ``rec_data`` are full, and their free gaps are mostly three to
+five sites wide, so a buffer that finds no room tries the next smaller buffer and then an
+inverter, whose twin beside it restores the polarity. With a single buffer size, 82 of 136
+buffers stood up to 21 um from their nets, and the single-drive flops that drive those nets
+missed the slew limit on the extra wire. The new logic
 falls into two groups. The adders and the new registers form a cluster anchored at the mean
 position of the cells that feed it, which is next to ``best_cost`` at about (210, 54) um at
 the east end of the lane strip. The load gates of each changed register are anchored at that
@@ -136,16 +148,31 @@ rounds time the whole design on sign-off's extraction.
 Routing and timing rounds
 -------------------------
 
-Global routing runs incrementally over the new and touched nets, and the detailed router then
-routes them and clears what they disturb. The ECO timing rounds (``flow/eco_timing.tcl``)
-repair slew, capacitance, setup and hold on sign-off's extraction and route again, until a
-round is clean. Every start cell and start net is held, so repair only sizes and buffers new
-cells and nets and moves nothing that was there, and repair leaves the clock tree alone
-(``-skip_last_gasp``). The rounds aim at 5 ps of setup slack and the release 1.0 hold margin
-of 5 ps. The layout is fixed, so they keep only the measured gap to sign-off (1.4 ps of setup
-and 0.3 ps of hold on the release 1.0 layout) with some room, not the 12 ps that the release
-1.0 rounds keep against changes upstream. Fill, the GDS merge and the final extraction follow
-with the release 1.0 final stage.
+The router runs on its own after each step, with every other wire held
+(``flow/eco_route.tcl``). The step takes the wires off every net whose pins changed and writes
+the layout and the list of new or changed cells. A scratch session reads that DEF, turns each
+routed net into a special net with the same shapes, so that the router can neither move nor
+reroute it, and routes the nets without wires. ``scripts/eco_splice.py`` then copies their new
+wiring into the step's DEF and leaves every other line as it was, and ``flow/eco_load.tcl``
+makes the database of the result. When the router ran in the ECO session itself, it rerouted
+about 5,000 neighbours of the touched nets in the lane strip to make way.
+
+Held metal can leave a pin no way in. Before routing, a pin of a net to route that has fewer
+than two free M2 tracks over it gets the tracks with the fewest routed nets on them freed, and
+the routed nets over new cells with metal of their own on M2 (the new scan flops and full
+adders) are routed again too. Where the router still finds a pin without a way in, it stops
+and names the cells in its log, and the held nets on the tracks over those cells are freed
+before it starts again. A held net that the router reports in a violation after routing is
+freed and routed again, up to three times.
+
+The ECO timing rounds (``flow/eco_timing.tcl``) repair slew, capacitance, setup and hold on
+sign-off's extraction and route again, until a round is clean. Every start cell and start net
+is held, so repair only sizes and buffers new cells and nets and moves nothing that was there,
+and repair leaves the clock tree alone (``-skip_last_gasp``). The rounds aim at 5 ps of setup
+slack and the release 1.0 hold margin of 5 ps. The layout is fixed, so they keep only the
+measured gap to sign-off (1.4 ps of setup and 0.3 ps of hold on the release 1.0 layout) with
+some room, not the 12 ps that the release 1.0 rounds keep against changes upstream. Fill, the
+GDS merge and the final extraction follow with the release 1.0 final stage.
 
 Rebuild
 -------

@@ -18,8 +18,12 @@ set_routing_layers -signal $signal_layers -clock $trunk_layers
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+source flow/eco_nets.tcl
+
 # Remove the fill
 remove_fillers
+set start_signatures [net_signatures $block]
+set start_cell_signatures [cell_signatures $block]
 
 # Fix every start cell
 # The detailed placer then puts only the new cells into free sites.
@@ -35,9 +39,6 @@ set start_nets [dict create]
 foreach net [$block getNets] {
     dict set start_nets [$net getName] 1
 }
-
-# Start incremental global routing before the netlist changes
-global_route -start_incremental
 
 # Layout names of netlist names
 proc layout_name {name} {
@@ -568,30 +569,71 @@ dict for {inst anchor} $load_anchor {
 
 # Place the buffers on start nets first, beside a pin of their start net
 # A buffer 20 um from its start net added enough wire to take the net to 105 ps of slew. Each buffer tries the
-# start net's driver first and then each of its loads, until one has a free site within 3 um.
+# start net's driver first and then each of its loads, until one has a free site within 3 um. Most free gaps in the
+# crowded rows are three to five sites wide, so a buffer that finds none there takes the next smaller size, and at
+# last an inverter, whose twin beside it restores the polarity.
 set tap_reach 3000
-set waiting $tap_insts
-for {set attempt 0} {$attempt < 8 && [llength $waiting]} {incr attempt} {
-    foreach inst $waiting {
-        set net [[$inst findITerm A] getNet]
-        set pins [concat [list [$net getFirstOutput]] [lmap iterm [$net getITerms] {
-            expr {[$iterm isInputSignal] && [$iterm getInst] ne $inst ? $iterm : [continue]}}]]
-        set pin [lindex $pins [expr {min($attempt, [llength $pins] - 1)}]]
-        if {$pin eq "NULL"} {
-            set pin [lindex $pins end]
+set tap_sizes {BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_L INVx2_ASAP7_75t_L INVx1_ASAP7_75t_L}
+set tap_twin INVx2_ASAP7_75t_L
+proc place_taps {taps} {
+    set waiting $taps
+    foreach master $::tap_sizes {
+        foreach inst $waiting {
+            $inst swapMaster [$::db findMaster $master]
         }
-        lassign [$pin getAvgXY] found x y
-        set point($inst) [list $x $y]
-        set anchor_of($inst) $point($inst)
+        for {set attempt 0} {$attempt < 8 && [llength $waiting]} {incr attempt} {
+            foreach inst $waiting {
+                set net [[$inst findITerm A] getNet]
+                set pins [concat [list [$net getFirstOutput]] [lmap iterm [$net getITerms] {
+                    expr {[$iterm isInputSignal] && [$iterm getInst] ne $inst ? $iterm : [continue]}}]]
+                set pin [lindex $pins [expr {min($attempt, [llength $pins] - 1)}]]
+                if {$pin eq "NULL"} {
+                    set pin [lindex $pins end]
+                }
+                lassign [$pin getAvgXY] found x y
+                set ::point($inst) [list $x $y]
+                set ::anchor_of($inst) $::point($inst)
+            }
+            set waiting [place_in_gaps $waiting $::tap_reach]
+        }
+        if {![llength $waiting]} break
     }
-    set waiting [place_in_gaps $waiting $tap_reach]
-}
-if {[llength $waiting]} {
+
+    # Put the rest at the nearest free site of their driver
     foreach inst $waiting {
-        set point($inst) [$inst getOrigin]
+        lassign [[[[$inst findITerm A] getNet] getFirstOutput] getAvgXY] found x y
+        set ::point($inst) [list $x $y]
     }
-    place_in_gaps $waiting
+    if {[llength $waiting]} {
+        place_in_gaps $waiting
+    }
+    puts "eco_patch: [llength $waiting] buffers on start nets found no free site within [expr {$::tap_reach / 1000}] um of their net"
+
+    # Restore the polarity of the inverting taps
+    set twins {}
+    foreach inst $taps {
+        if {![string match INV* [[$inst getMaster] getName]]} continue
+        set tap [[$inst findITerm Y] getNet]
+        set twin [odb::dbInst_create $::block [$::db findMaster $::tap_twin] [$inst getName]_twin]
+        set middle [odb::dbNet_create $::block [$tap getName]_inverted]
+        $middle setSigType SIGNAL
+        [$inst findITerm Y] disconnect
+        [$inst findITerm Y] connect $middle
+        [$twin findITerm A] connect $middle
+        [$twin findITerm Y] connect $tap
+        touch $middle
+        lassign [$inst getOrigin] x y
+        set ::point($twin) [list $x $y]
+        set ::anchor_of($twin) $::point($twin)
+        lappend twins $twin
+    }
+    if {[llength $twins]} {
+        place_in_gaps $twins
+    }
+    puts "eco_patch: [llength $twins] start nets tapped by an inverter pair"
+    return $twins
 }
+lappend tap_insts {*}[place_taps $tap_insts]
 set placed_taps [llength $tap_insts]
 
 # Hang each new flop on a clock leaf buffer and place it beside that buffer
@@ -704,10 +746,10 @@ puts "eco_patch: [llength $new_flops] flops beside [llength [lsort -unique [dict
 
 # Place the rest of the new cells, and the buffers on the scan enable nets
 set late_taps [lrange $tap_insts $placed_taps end]
-foreach inst $late_taps {
-    set point($inst) [$inst getOrigin]
+if {[llength $late_taps]} {
+    lappend tap_insts {*}[place_taps $late_taps]
 }
-place_in_gaps [concat $late_taps [lmap inst $new_insts {expr {[lsearch -exact $new_flops $inst] < 0 ? $inst : [continue]}}]]
+place_in_gaps [lmap inst $new_insts {expr {[lsearch -exact $new_flops $inst] < 0 ? $inst : [continue]}}]
 lappend new_insts {*}$tap_insts
 
 # Follow a scan chain from its input port, through buffers, to its flops
@@ -891,7 +933,9 @@ report_checks -path_delay max -to [get_cells -hierarchical u_consolidate.cost_su
 # Connect the supplies
 global_connect
 
-# Route the touched nets again
+# Take the wires off the touched nets
+# The router runs on its own afterwards, with every other wire held, since in this session it also rerouted
+# thousands of untouched neighbours.
 set rerouted 0
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
@@ -902,16 +946,11 @@ foreach name [dict keys $touched] {
     incr rerouted
 }
 puts "eco_patch: $rerouted nets touched"
+puts "eco_patch: [unwire_changed $block $start_signatures] nets with changed pins to route"
 note $out_dir/summary.rpt "cells added [llength $new_insts]"
 note $out_dir/summary.rpt "new flops stitched $stitched"
 note $out_dir/summary.rpt "cells swept [llength $swept]"
 note $out_dir/summary.rpt "nets touched $rerouted"
-
-global_route -end_incremental
-detailed_route -output_drc $out_dir/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-note $out_dir/summary.rpt "router violations [drc_count $out_dir/drc.rpt]"
-note $out_dir/summary.rpt "antenna violations [check_antennas -report_file $out_dir/antenna.rpt]"
-note $out_dir/summary.rpt "unrouted nets [unrouted_count]"
 
 # Put the start cells back as they were
 foreach inst [$block getInsts] {
@@ -935,8 +974,7 @@ foreach name [dict keys $start_nets] {
 }
 close $start_file
 
-# Save the patched layout
-write_db $out_dir/eco_patch.odb
-write_def $out_dir/eco_patch.def
-write_verilog $out_dir/eco_patch.v
-puts "eco_patch: wrote $out_dir/eco_patch.odb"
+# Save the patched layout for the router
+write_def $out_dir/eco_patch_placed.def
+puts "eco_patch: [write_changed_cells $block $start_cell_signatures $out_dir/eco_patch_placed.cells] new or changed cells"
+puts "eco_patch: wrote $out_dir/eco_patch_placed.def"

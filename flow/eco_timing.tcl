@@ -6,12 +6,12 @@ set out_dir $build_dir/eco
 file mkdir $out_dir
 if {$round == 1} {
     set in_base $build_dir/eco_patch/eco_patch
-    set drc_file $build_dir/eco_patch/drc.rpt
     file delete $out_dir/summary.rpt
 } else {
     set in_base $out_dir/eco_[expr {$round - 1}]
-    set drc_file $out_dir/drc.rpt
 }
+set drc_file $in_base.drc.rpt
+source flow/eco_nets.tcl
 
 # Margins against sign-off's timing
 # The ECO works on a fixed layout, so it keeps only the measured gap to sign-off (1.4 ps of setup, 0.3 ps of hold)
@@ -28,6 +28,8 @@ set_wire_values
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
+set round_signatures [net_signatures $block]
+set round_cell_signatures [cell_signatures $block]
 
 # Time the layout on its extracted wires, read for each corner
 foreach corner $repair_corners {
@@ -129,7 +131,6 @@ proc size_slow_drivers {} {
     }
     return $sized
 }
-global_route -start_incremental
 for {set step 1} {$step <= 4} {incr step} {
     puts "eco_timing: round $round, step $step, [size_slow_drivers] drivers sized up"
 }
@@ -146,11 +147,10 @@ repair_timing -setup -setup_margin $setup_aim -skip_last_gasp -skip_buffering
 unset_dont_use {HB* *_ASAP7_75t_R}
 repair_timing -hold -hold_margin $hold_aim -skip_last_gasp
 detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $out_dir/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-note $out_dir/summary.rpt "router violations [drc_count $out_dir/drc.rpt]"
-note $out_dir/summary.rpt "antenna violations [check_antennas -report_file $out_dir/antenna.rpt]"
 global_connect
+
+# Take the wires off the nets that the round changed
+puts "eco_timing: round $round, [unwire_changed $block $round_signatures] nets with changed pins to route"
 
 # Free the start cells and nets again
 foreach net [$block getNets] {
@@ -163,6 +163,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Save the round
-write_db $out_dir/eco_$round.odb
-write_def $out_dir/eco_$round.def
+# Save the round for the router
+write_def $out_dir/eco_${round}_placed.def
+puts "eco_timing: round $round, [write_changed_cells $block $round_cell_signatures $out_dir/eco_${round}_placed.cells]\
+      new or changed cells"

@@ -1,0 +1,27 @@
+# Spliced ECO layout to database
+
+source flow/settings.tcl
+set in_def $::env(ECO_LOAD_DEF)
+set out_db $::env(ECO_LOAD_ODB)
+file mkdir [file dirname $out_db]
+
+# Read the kit and the spliced layout
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $sram_lefs] {
+    read_lef $lef
+}
+read_def $in_def
+set unrouted [unrouted_count]
+puts "eco_load: [llength [[ord::get_db_block] getNets]] nets, $unrouted unrouted"
+
+# Note the router's and the antenna check's results for the stage
+if {[info exists ::env(ECO_LOAD_SUMMARY)]} {
+    set summary $::env(ECO_LOAD_SUMMARY)
+    note $summary "router violations [drc_count $::env(ECO_LOAD_DRC)]"
+    note $summary "antenna violations [check_antennas -report_file [file rootname $out_db].antenna.rpt]"
+    note $summary "unrouted nets $unrouted"
+}
+
+# Save the database
+write_db $out_db
+puts "eco_load: wrote $out_db"
