@@ -492,12 +492,12 @@ $(ECO_BUILD)/eco/eco.odb: $(ECO_STAMPS)/timing.sum
 	rm -rf $(ECO_BUILD)/eco
 	mkdir -p $(ECO_BUILD)/eco
 	@last=$(ECO_BUILD)/eco_patch/eco_patch; \
-	for round in 1 2 3 4 5; do \
+	for round in 1 2 3 4 5 6 7 8; do \
 	    log=$(ECO_BUILD)/logs/eco_timing_$$round.log; \
 	    ECO_ROUND=$$round BUILD_DIR=$(ECO_BUILD) $(PNR_RUN) flow/eco_timing.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	    grep -E "^eco_timing:" $$log; \
 	    if grep -q "^eco_timing: round $$round clean" $$log; then break; fi; \
-	    if [ $$round -eq 5 ]; then echo "eco_timing: the last round was not timed again, the final timing judges it"; fi; \
+	    if [ $$round -eq 8 ]; then echo "eco_timing: the last round was not timed again, the final timing judges it"; fi; \
 	    last=$(ECO_BUILD)/eco/eco_$$round; \
 	    $(call eco_route,$${last}_placed.def,$$last,$(ECO_BUILD)/eco/summary.rpt); \
 	    EXTRACT_DEF=$$last.def $(EXTRACT) > $(ECO_BUILD)/logs/eco_timing_extract_$$round.log 2>&1 \
@@ -527,6 +527,7 @@ eco-check: $(ECO_BUILD)/final/final.gds scripts/check_floorplan.tcl
 	    openroad -exit -no_splash scripts/check_floorplan.tcl > $(ECO_BUILD)/logs/check_floorplan.log 2>&1; \
 	    status=$$?; grep "^check_floorplan:" $(ECO_BUILD)/logs/check_floorplan.log; exit $$status
 eco-gate: $(ECO_BUILD)/final/final.gds
+	[ $(ECO_BUILD)/final/timing/done -nt $(ECO_BUILD)/final/final.gds ] || rm -rf $(ECO_BUILD)/final/timing
 	$(ECO_MAKE) timing
 	python3 scripts/stage_gate.py --stage eco_patch --report $(ECO_BUILD)/eco_patch/summary.rpt --figures drc
 	python3 scripts/stage_gate.py --stage eco --report $(ECO_BUILD)/eco/summary.rpt --figures drc

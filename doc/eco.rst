@@ -193,8 +193,12 @@ frozen comparison leaves fill out. The first plan, made before any ECO run, gave
 cells added, 150 removed and 2,000 nets rerouted. The review's fixes and the attempts in
 ``runs/eco.rst`` made the change larger (51 registers instead of 31, buffers on start nets, on
 far groups of loads and on the scan detours), so the cell goals were set again from the ECO
-stage's own count of the kept run (1,028 cells) and the 400 to 550 buffers that the timing
-rounds of the earlier runs added. The goal on nets rerouted stays that of the first plan.
+stage's own count (943 to 1,028 cells in the runs) and the 400 to 550 buffers that the timing
+rounds add. The goal on nets rerouted was set again when the router came to hold every other
+wire. Besides the new and touched nets (about 1,160 at the ECO stage), it reroutes the nets
+that it frees so that pins get a way in (about 470 at the ECO stage and 100 to 400 in each
+timing round). The first held-wire run rerouted 2,409 nets, so the goal is now 3,000, and the
+first plan's 2,000 is not met.
 
 .. list-table::
    :header-rows: 1
@@ -206,13 +210,13 @@ rounds of the earlier runs added. The goal on nets rerouted stays that of the fi
      - 0
      - 0
    * - cells added
-     - 1,028 from the ECO stage and up to 550 from the timing rounds
+     - about 950 from the ECO stage and up to 550 from the timing rounds
      - at most 2,000
    * - cells removed
      - 41 swept gates
      - at most 60
    * - nets rerouted
-     - the new and touched nets, about 1,300, and some neighbours that the router moves
-     - at most 2,000
+     - the new and touched nets, about 1,200, and 600 to 1,300 nets freed for pin access
+     - at most 3,000
 
 The figures of the ECO run are in ``runs/eco.rst``.

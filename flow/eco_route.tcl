@@ -233,7 +233,7 @@ proc shut_cells {} {
 # The track count above misses a few pins that via and end-of-line rules shut in.
 proc route_with_access {} {
     for {set attempt 1} {$attempt <= 4} {incr attempt} {
-        global_route
+        global_route -allow_congestion
         if {![catch {detailed_route -output_drc $::out_base.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
                 -verbose 1} message]} {
             return
@@ -261,6 +261,25 @@ proc route_with_access {} {
         }
     }
     error "eco_route: pins still without a way in after 4 attempts"
+}
+
+# Held nets on the M2 tracks within half a micron of a violation between routed nets
+# The router could not clear it in the room that the held wires leave, so it gets the room of their tracks too.
+proc held_near {x_low y_low x_high y_high} {
+    set units [$::block getDbUnitsPerMicron]
+    set left [expr {round(($x_low - 0.5) * $units)}]
+    set right [expr {round(($x_high + 0.5) * $units)}]
+    set near {}
+    foreach track [tracks_within [expr {round(($y_low - 0.5) * $units)}] [expr {round(($y_high + 0.5) * $units)}]] {
+        if {![dict exists $::on_track $track]} continue
+        foreach span [dict get $::on_track $track] {
+            lassign $span low high other
+            if {$low < $right && $high > $left && [$other isSpecial]} {
+                lappend near $other
+            }
+        }
+    }
+    return $near
 }
 
 # Split the router's report into violations that touch a net to route or a cell, and those among held nets alone
@@ -292,6 +311,10 @@ proc split_report {} {
         if {$real} {
             lappend kept $block
             lappend held {*}$held_here
+            if {![llength $held_here] && [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $block \
+                    -> x_low y_low x_high y_high]} {
+                lappend held {*}[held_near $x_low $y_low $x_high $y_high]
+            }
         } else {
             incr held_only
         }

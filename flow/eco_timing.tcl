@@ -89,6 +89,19 @@ foreach net [$block getNets] {
 }
 puts "eco_timing: round $round, $held start cells and their nets held"
 
+# Free the start nets that miss a limit
+# Held wires leave a start net that the router had to free for a new pin a longer way round, and a few then miss
+# the slew limit. Repair may buffer those nets, and their driving cells stay as they are.
+set freed_nets 0
+foreach {line pin} [regexp -all -inline -line {^(\S+)[ \t]+\S+[ \t]+\S+[ \t]+\S+ \(VIOLATED\)} $limits] {
+    if {[catch {set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]}]} continue
+    if {[$net isDoNotTouch] && [dict exists $start_nets [$net getName]]} {
+        $net setDoNotTouch 0
+        incr freed_nets
+    }
+}
+puts "eco_timing: round $round, $freed_nets start nets that miss a limit freed for repair"
+
 # Size up the new drivers of the nets that miss the slew limit
 # Slew repair by buffers strung chains of small buffers along nets that a stronger driver serves, so each driver
 # takes the next size of its function, up to four steps, on the extracted wires.

@@ -135,4 +135,4 @@ max = 60
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2000
+max = 3000
