@@ -385,6 +385,7 @@ signoff-1.0: $(BUILD)/final/final.gds $(HANDOFF)/SHA256SUMS
 	@if [ -f $(BUILD)/own_checks.failed ]; then echo "signoff: one of $(OWN_CHECKS) failed"; exit 1; fi
 
 # Release 1.1: the release 1.0 layout, the ECO on it, the own checks on the ECO layout and the whole sign-off
+ECO_BUILD := build/release_1_1
 ECO_OWN_CHECKS := eco-check eco-gate eco-clocks eco-xcheck eco-scan eco-equiv eco-handoff
 signoff: $(ECO_BUILD)/final/final.gds
 	rm -f $(ECO_BUILD)/own_checks.failed
