@@ -11,6 +11,13 @@ foreach lef [concat $cell_lefs $sram_lefs] {
     read_lef $lef
 }
 read_def $in_def
+
+# Connect the supplies again
+# A DEF carries no rules for global_connect, so without them the fill that the final stage places later stays
+# off the supply nets.
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
 set unrouted [unrouted_count]
 puts "eco_load: [llength [[ord::get_db_block] getNets]] nets, $unrouted unrouted"
 
