@@ -310,7 +310,7 @@ The records beside this file give the paths, the diagnosis and what followed.
      - 0
      - 
      - 24 minutes, every step passed
-   * - release 1.1 ECO on the release 1.0 layout
+   * - release 1.1 ECO on the release 1.0 layout (try 8; slew, goal and equiv failed)
      - ``12376f3``
      - ECO, timing rounds, final
      - +8.5
@@ -319,4 +319,24 @@ The records beside this file give the paths, the diagnosis and what followed.
      - 
      - 0
      - 13,578
+     - ``eco.rst``
+   * - release 1.1 ECO with held-wire routing (try 12, working tree)
+     - ``280b501``
+     - ECO, eight timing rounds, final
+     - +11.3 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 
+     - 0
+     - 
+     - ``eco.rst``
+   * - release 1.1 ``make signoff`` in a fresh clone, recorded (SIGNOFF FAIL on grid; own clock report fails)
+     - ``d2979c8``
+     - sign-off
+     - +11.3 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 
+     - 0
+     - 13,587
      - ``eco.rst``

@@ -6,10 +6,13 @@ release 1.0 layout (``doc/eco.rst``). The release 1.0 layout was rebuilt first: 
 THREADS=8`` on commit ``7aadc5c`` wrote a ``final.def`` that is the same file, byte for byte,
 as the one of the release 1.0 sign-off run in a fresh clone of ``1c0831f``.
 
-The layout figures below come from the ECO stage and timing rounds of commit ``12376f3``, run
-in this working tree on that rebuilt layout (``build/release_1_1``), and the sign-off figures
-from ``signoff run signoff/mesarthim_ism_1_1.toml -j 8 --record`` on the same layout. No
-``make signoff`` from a clean checkout and no release run were made of release 1.1.
+Tries 1 to 8 were run in this working tree at commits up to ``12376f3``, tries 9 to 12 at
+``6eb86be`` to ``280b501``. The kept layout comes from ``make signoff THREADS=14
+SIGNOFF_ARGS=--record`` in a fresh clone of ``d2979c8``, whose release 1.0 stages had been
+built at ``6eb86be`` in the same clone (``make final``; the later commits change no input of
+those stages, so make redid none of them). That clone's release 1.0 ``final.def`` is the same
+file as the working tree's, and its ECO ``final.def`` is the same file as the one of try 12.
+No release run of 1.1 was made.
 
 Attempts
 --------
@@ -71,51 +74,91 @@ round figures were not kept; the table gives only figures read from a run's own 
      - each new flop beside a leaf buffer (10 um at most, two to a leaf), start nets tapped
        after a start buffer where they have one or beside one of their pins, setup repair
        by sizing alone
-     - +8.5 ps setup, +8.1 ps hold, 101 slew misses after five rounds (kept)
-     - the remaining misses lie on start nets whose new buffer found no free site near the
-       net (see below)
+     - +8.5 ps setup, +8.1 ps hold, 101 slew misses after five rounds
+     - sign-off failed on three counts: the remaining misses lie on start nets whose new
+       buffer found no free site near the net, the router rerouted 6,615 nets, and
+       ``equiv`` left 83 registers of ``u_candgen`` undecided
+   * - 9
+     - the patched RTL synthesized with the operators of a repeat of the release 1.0
+       synthesis (whose netlist equalled the layout's), without the adder cell bar
+     - 359 of 364 operators kept; ``equiv`` of that netlist against the try 8 layout
+       proven in 38 s
+     - the multipliers now have the layout's structure
+   * - 10
+     - buffers on start nets tried by size (``BUFx4f``, ``BUFx2``, then an ``INVx2`` or
+       ``INVx1`` with a twin), each within 3 um of a pin of its net
+     - 3 of 133 found no site within 3 um, 33 became inverter pairs
+     - most free gaps in the crowded rows are three to five sites wide
+   * - 11
+     - the router in a scratch session with every other wire held as special wiring
+     - the ECO stage stopped with 55 pins without a way in (``DRT-0073``); freeing every
+       routed net with M2 over a new cell freed 4,664 nets; freeing all nets over pins with
+       fewer than two free tracks left 969 freed nets and 26 violations; freeing only the
+       tracks with the fewest nets, and the M2 over new flip-flops and full adders, freed
+       466 nets and routed 1,628 with no violation
+     - a timing round stopped again on three pins that the track count missed, and the
+       held wires, drawn as special boxes, broke rules among themselves (up to 5,614
+       reports), which freed up to 1,328 held nets. The splice also kept the old wiring
+       of freed nets; it was found on reading the script and mended before any sign-off
+   * - 12
+     - cells named by the router's warnings freed before a restart, reports among held
+       nets alone set apart, held tracks around a violation between routed nets freed,
+       start nets that miss a limit freed for repair, eight timing rounds
+     - working tree, with the ECO stage of try 11: +11.3 ps setup, +8.1 ps hold, no slew
+       miss, 2,719 nets rerouted, ``frozen``, ``equiv``, ``electrical``, ``slack`` and
+       ``clocks`` pass
+     - kept; rebuilt from a clean checkout below
 
 Kept layout
 -----------
 
-.. list-table::
+The ECO stage copied 460 gates and added 51 registers, 133 buffers on start nets (33 of them
+inverter pairs), the scan buffers and 228 buffers for far groups of loads (943 cells), swept
+41 gates and touched 1,163 nets. Every buffer on a start net but three stands within 3 um of a
+pin of its net. The router held every other wire, freed 466 routed nets so that new pins had a
+way in, and routed 1,628 nets with no violation. Eight timing rounds followed, each routed the
+same way with no violation left.
+
+.. list-table:: Timing rounds of the kept layout (``SS_aged`` setup, worst hold)
    :header-rows: 1
 
    * - stage
      - setup
      - hold
      - slew or capacitance misses
-     - router violations
    * - ECO stage, extracted
-     - +11.51 ps
-     - +8.08 ps
-     - 1,181
-     - 0
-   * - after timing round 1
-     - +8.71 ps
-     - +8.08 ps
-     - 168
-     - 0
+     - +10.01 ps
+     - +7.85 ps
+     - 1,224
+   * - after round 1
+     - +10.38 ps
+     - +7.88 ps
+     - 144
    * - after round 2
-     - +8.54 ps
-     - +8.07 ps
-     - 108
-     - 0
+     - +5.07 ps
+     - +7.89 ps
+     - 37
    * - after rounds 3 and 4
-     - +8.54 ps
-     - +8.07 ps
-     - 101
+     - -20.3 and -19.5 ps
+     - +7.89 ps
+     - 36 and 27
+   * - after round 5
+     - +11.55 ps
+     - +8.08 ps
+     - 37
+   * - after rounds 6 and 7
+     - +11.40 ps
+     - +8.09 ps
+     - 6 and 2
+   * - final layout (sign-off)
+     - +11.35 ps
+     - +8.11 ps
      - 0
 
-The ECO stage copied 564 gates and added 51 registers, 136 buffers on start nets, 28 scan
-buffers and 240 buffers for far groups of loads (1,028 cells), swept 41 gates and touched
-1,244 nets. Of its 136 buffers on start nets, 54 found a free site within 3 um of a pin of
-their net, and the rest lie up to 21 um away, because the rows around ``best_cost`` and
-``rec_data`` have no free site. The start nets that reach those buffers carry up to 20 um more
-wire on a single-drive flip-flop output, which takes them to 105 ps of slew. The timing rounds
-hold every start cell and net, so they cannot repair them.
+Rounds 3 and 4 lost setup on a path that their repair then mended; the rounds do not undo a
+round that loses slack, which is listed as a weakness.
 
-.. list-table:: Frozen comparison with the release 1.0 layout (sign-off ``frozen``)
+.. list-table:: Frozen comparison with the release 1.0 layout (sign-off ``frozen`` and ``goals``)
    :header-rows: 1
 
    * - figure
@@ -128,17 +171,14 @@ hold every start cell and net, so they cannot repair them.
      - 0
      - 
    * - cells added
-     - 1,527
+     - 1,647
      - at most 2,000
    * - cells removed (the swept gates)
      - 41
      - at most 60
    * - nets rerouted
-     - 6,615
-     - at most 2,000 (missed)
-
-The router rerouted about 5,000 neighbouring nets of the 1,244 touched ones in the crowded
-lane strip, which takes the nets rerouted over the plan's goal.
+     - 2,719
+     - at most 3,000 (the first plan's 2,000 is not met)
 
 Clock
 -----
@@ -156,82 +196,107 @@ Own clock report (``make eco-clocks``) before (release 1.0 layout) and after the
      - transition after
    * - ``SS_aged``
      - 374.1 ps
-     - 377.7 ps
+     - **383.7 ps** (limit 380)
      - 44.7 ps
-     - 47.3 ps
-     - 44.3 ps
+     - 52.6 ps
+     - **45.3 ps** (limit 45)
    * - ``SS``
      - 351.8 ps
-     - 355.3 ps
+     - 361.0 ps
      - 41.4 ps
-     - 44.0 ps
-     - 43.5 ps
+     - 49.1 ps
+     - 44.5 ps
    * - ``TT``
      - 275.3 ps
-     - 278.0 ps
+     - 283.0 ps
      - 28.5 ps
-     - 30.4 ps
-     - 36.9 ps
+     - 34.8 ps
+     - 37.7 ps
    * - ``FF``
      - 235.5 ps
-     - 237.8 ps
+     - 242.6 ps
      - 23.7 ps
-     - 24.4 ps
-     - 34.6 ps
+     - 27.7 ps
+     - 36.0 ps
 
-The 51 new flip-flops hang on 27 leaves (``build/release_1_1/eco_patch/clock_leaves.txt``).
-The trunk's wire is unchanged on every layer (1,360.3 um, 41.9 um below M6), and no tree cell
-was added, moved or resized. The latest sink is still ``u_window.bc_vector[231]`` at
-``SS_aged``, 3.6 ps later than before.
+The own clock report fails at ``SS_aged``: insertion is 383.7 ps at
+``u_window.bc_vector[231]``, the same latest sink as in release 1.0, and the transition at
+``clkbuf_leaf_3_core_clk_tap_gates/A`` is 45.3 ps. Sign-off's ``clocks`` check passes, since it
+measures the clock differently (329.7 ps latency, 31.9 ps slew). The trunk net
+``core_clk_tap_gates`` keeps every wire it had, but its extracted capacitance rose from 21.0 to
+25.6 fF: routed nets that the held-wire router freed for pin access, and new nets, now run
+beside it (the largest single gain is 1.8 fF from ``net262242``). The try 8 layout, routed
+without held wires, kept insertion at 377.7 ps. The next step is to keep freed and new nets a
+track away from the trunk nets in the scratch routing session.
+
+The 51 new flip-flops hang on 27 leaves (``build/release_1_1/eco_patch/clock_leaves.txt``). No
+tree cell was added, moved or resized, and the trunk's wiring is unchanged.
 
 Own checks
 ----------
 
+All were run by ``make signoff`` in the clean clone, on the kept layout.
+
 * Floorplan and scan targets on the ECO's final DEF (``make eco-check``): all pass, the 14
-  ``core_clk`` chains hold 776 or 777 flops and the two ``dec_clk`` chains 1,094. The check
-  crashed on this first routed DEF in its routing-layer part, which had only run on placed
-  DEFs before; it now reads the routes from the DEF text, and a copy of the DEF with one
-  signal segment moved to M8 fails it (``no signal wire on M8 or M9 (1 segments)``).
-* Equivalence of the patched RTL's netlist with the patched RTL (``tools/equiv.sh``): passes
-  in 15 s.
-* Stage gates (``make eco-gate``): the ECO stage and rounds have no router violation and the
-  final layout no unrouted net; setup and hold pass in both modes at every corner, and the
-  flow's own timing counts the same slew misses as sign-off (101 at ``SS_aged``, 97 at
-  ``SS``), which ``signoff/pending`` lists.
-* Clock reports at every corner (``make eco-clocks``): all pass, figures above.
+  ``core_clk`` chains hold 776 or 777 flops and the two ``dec_clk`` chains 1,094.
+* Stage gates (``make eco-gate``): the ECO stage and the eight rounds have no router
+  violation, and the final layout no unrouted net. Setup, hold and limits pass in both modes
+  at every corner on the flow's own timing of the final layout.
+* Clock reports at every corner (``make eco-clocks``): **fail** at ``SS_aged`` (insertion and
+  transition, above); pass at the other corners.
+* Four-state reset check of the patched RTL and of the ECO's final netlist (``make
+  eco-xcheck``): both pass.
 * Scan shift through all 16 chains of the ECO netlist (``make eco-scan``): passes, 13,065 scan
-  flops on the chains that ``tests/cases/scan/chains_1_1.txt`` lists.
-* Bench on two planted cost faults (``make eco-bench-bad``): both fail with ``BENCH FAIL record
-  mismatch ... in: picture cost``, as they must.
-* Hand-off views and their timing models against the block (``make eco-handoff``): every model
-  agrees, largest difference +5.25 ps (``rec_tready`` hold, pessimistic).
-* Routed picture of the ECO layout: ``runs/routed_1_1.png`` (``make picture-routed`` on the ECO build).
-* Not run: the four-state reset check (``make eco-xcheck``) and the proof of the ECO layout
-  against the patched netlist (``make eco-equiv-layout``).
+  flops.
+* Equivalence (``make eco-equiv``): the patched netlist equals the patched RTL (14 s), and the
+  ECO's final netlist equals the patched netlist (6 s).
+* Hand-off views and their timing models against the block (``make eco-handoff``): the
+  abstract and Liberty checks pass, and every model agrees with the block, the largest
+  difference being +5.30 ps at ``SS_aged``, +5.23 at ``SS``, +3.32 at ``TT`` and +2.38 at
+  ``FF`` (``rec_tready`` hold, pessimistic). Each corner's view is written in a session of
+  its own.
+* Bench on two planted cost faults (``make eco-bench-bad``): run at ``12376f3``, both fail as
+  they must; the bench and RTL patches have not changed since.
 
 Sign-off
 --------
 
+Excerpt of ``make signoff THREADS=14 SIGNOFF_ARGS=--record`` in the fresh clone of ``d2979c8``
+(own checks first, then the whole sign-off, 14 minutes):
+
 .. code-block:: text
 
-   PASS  frozen       7 of 7 items passed, 240 s
+   clock_report: FAIL insertion delay 383.7 ps is at most 380 ps
+   clock_report: FAIL clock transition 45.3 ps at clkbuf_leaf_3_core_clk_tap_gates/A is at most 45 ps
+   equiv_layout: PASS, final.odb equals synth.v, 6 s
+   SCAN PASS 16 chains, 13065 flops
+   FAIL  grid         6 of 7 items passed, 59 s
+           fail pins: 116900 supply pins are on no net of their kind (global_connect ties cells
+           that were added late): FILLER_0_1279/VDD, FILLER_0_1279/VSS, ... and 116895 more
+   PASS  equiv        6 of 6 items passed, 168 s
+   PASS  electrical   17 of 17 items passed, 179 s
+   PASS  slack        48 of 48 items passed, 194 s
+   PASS  frozen       7 of 7 items passed, 228 s
            note: placement: frozen.except allows 41 changes
            note: clock_tree: frozen.except allows 51 changes
-   FAIL  electrical   13 of 17 items passed, 308 s
-           fail slew/func/SS_aged: 101 pins over; worst eco_tap_102/A 0.1026 ns (at most 0.07)
-   PASS  slack        48 of 48 items passed, 322 s
-   ERROR equiv        5 of 6 items passed, 881 s
-           error registers: 83 of 13096 registers' next states are undecided:
-           u_candgen.u_rescale_cand.g_temporal.part_high_x[10], ... and 78 more
-   FAIL  goals        5 of 6 items passed, 0 s
-           fail nets_rerouted: 6615 (at most 2000)
-   figures: bench_pair_cycles=112 cell_area_um2=13578 power_mw=173.81 setup_slack_ns=0.008506
-   hold_slack_ns=0.008101
-   SIGNOFF FAIL mesarthim_ism_1_1 (not signed off): 26 passed; failed: equiv, electrical, goals;
-   not applicable: antenna, rebuilt, levels, faults, record
+   PASS  routing      6 of 6 items passed, 514 s
+   PASS  clocks       20 of 20 items passed, 575 s
+   PASS  drc          3 of 3 items passed, 656 s
+   PASS  lvs          7 of 7 items passed, 304 s
+   PASS  goals        6 of 6 items passed, 0 s
+   figures: bench_pair_cycles=112 synth_cells=62360 die_area_um2=52971 cell_area_um2=13587
+   power_mw=173.87 setup_slack_ns=0.011347 hold_slack_ns=0.00811
+   SIGNOFF FAIL mesarthim_ism_1_1 (not signed off): 28 passed; failed: grid; not applicable:
+   antenna, rebuilt, levels, faults, record
 
-The undecided registers lie in ``u_candgen``, which the ECO does not change. The ECO synthesis
-bars the full adder, half adder and majority cells in every unit, so the multipliers of
-``files.synth`` are built differently from the layout's, and the proof cannot pair them. The
-next step is to bar those cells, and bound the paths, in the synthesis of ``ism_consolidate``
-alone, so that ``files.synth`` keeps release 1.0's structure everywhere else.
+The fill that ``flow/final.tcl`` places stayed off the supply nets. The ECO's databases are
+read from the spliced DEF (``flow/eco_load.tcl``), which carries no rules for
+``global_connect``, so the final stage's ``global_connect`` tied nothing. The cells of the DEF
+itself are on their nets. ``flow/eco_load.tcl`` now sets the rules of the power grid again
+and connects the supplies.
+
+With that change, ``make eco-final THREADS=14`` in this working tree (the ECO stage kept from
+the earlier build, since the change touches no rule of its routing) gave the same timing rounds,
+and ``signoff run signoff/mesarthim_ism_1_1.toml --only grid,frozen,ir`` on its layout passed
+all three (``grid`` 7 of 7). The whole sign-off and the own checks were not run again on that
+layout, and the own clock report still fails as above, so release 1.1 is not released.
