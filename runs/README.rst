@@ -340,3 +340,23 @@ The records beside this file give the paths, the diagnosis and what followed.
      - 0
      - 13,587
      - ``eco.rst``
+   * - release 1.1 trunk spacing kept in routing, timing rounds varied (try 13, uncommitted scripts)
+     - ``b94c8ea``
+     - ECO, timing rounds
+     - -452 to +11.7 (flow), none converged
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``eco.rst``
+   * - release 1.1 ``make signoff`` in the clone updated, recorded (SIGNOFF PASS 29; own clock report fails)
+     - ``b94c8ea``
+     - ECO, sign-off
+     - +11.3 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 
+     - 0
+     - 13,587
+     - ``eco.rst``

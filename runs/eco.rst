@@ -108,6 +108,65 @@ round figures were not kept; the table gives only figures read from a run's own 
        miss, 2,719 nets rerouted, ``frozen``, ``equiv``, ``electrical``, ``slack`` and
        ``clocks`` pass
      - kept; rebuilt from a clean checkout below
+   * - 13a
+     - each held trunk segment widened by its rule's extra spacing (32 nm on M6 and M7) in the
+       scratch routing session, trunk nets never freed, in every route of the ECO
+     - ECO stage +11.58 ps extracted; the clock path to the latest sink,
+       ``u_window.bc_vector[231]``, arrives at 877.8 ps as in release 1.0 (887.9 ps in try
+       12); the rounds then gave -52.1, -137.9, -269.8, -383.2, -449.4 and -451.9 ps
+     - slew repair in each round put new buffers up to 25 um off the nets that it repaired,
+       and the next round repaired the longer wires again; stopped after round 7
+   * - 13b
+     - 13a, with setup repair at a higher price of area (it had stopped on RSZ-9933)
+     - -64.5 ps after round 1, -303.1 ps after round 2
+     - the same; stopped
+   * - 13c
+     - 13a, with slew buffering in the first round only and without ``BUFx2`` and ``BUFx3``
+     - -21.0, -16.8, -8.3, -11.0, -10.5, -10.6 and -10.6 ps; 49 slew misses left; the own clock
+       report at ``SS_aged`` on its final layout gave 374.1 ps of insertion (pass)
+     - sizing cannot mend misses whose drivers have no larger size (``AOI21x1``,
+       ``OAI22x1``), which drive far buffers that the ECO stage had placed up to 30 um off
+   * - 13d, 13e
+     - 13a with ``BUFx2`` and ``BUFx3`` barred in every round, then slew repair restricted to
+       the nets that still miss a limit
+     - both -418.8 ps after round 2; 13e then -670.3 and -985.3 ps
+     - the round 2 repair put four buffers on one net of the worst path, two of them 20 to
+       25 um outside its bounding box; stopped
+   * - 13f
+     - 13c, with setup repair sizing no cell down
+     - -26.6, -20.8 and -21.4 ps, then no change; 90 slew misses left
+     - stopped
+   * - 13g
+     - 13f, with each far buffer of the ECO stage placed within 3 um of the straight way from
+       its driver to its loads, nearest the driver (172 of 228; 56 at the nearest gap)
+     - ECO stage +6.42 ps; -117.2 ps after round 1, then +11.69, +11.65 and +11.64 ps; 80 to
+       112 slew misses left
+     - setup met, slew not; stopped after round 7
+   * - 13h
+     - 13g, with one ``BUFx6f`` inserted by hand on each net that sizing left over a limit,
+       halfway to its missing loads
+     - -88.1, +5.0, -50.0, -68.6 and -73.4 ps; 50 slew misses left
+     - stopped
+   * - 13i
+     - 13g with the timing rounds of try 12
+     - +8.76, -48.9, -99.5, -175.5, -203.7 and -195.9 ps
+     - stopped; none of tries 13a to 13i was committed
+   * - 13j
+     - on the try 12 layout, after the rounds: the routed nets nearer a trunk segment than its
+       rule's spacing freed and routed again, with routing blockages on the tracks beside the
+       trunk
+     - 154 nets near the trunk (78 near ``core_clk_centre_east`` and ``core_clk_tap_gates``
+       alone); 2,611 to 4,263 router violations in the first pass, and freeing the held nets
+       in them rerouted 5,915 to 8,989 nets against the goal of 3,000
+     - the tracks beside the trunk carry the ECO's wiring in the crowded rows around the
+       trunk (the router reported more nets than tracks there); dropped
+
+Try 13 ran in this working tree and in a second checkout at ``b94c8ea`` with the changed
+scripts uncommitted, at 14 threads. It shows that keeping the trunk's spacing in the scratch
+session restores the release 1.0 insertion delay, and that the timing rounds, as they stand,
+do not converge once the new wires keep away from the trunk: slew repair places its buffers
+where the crowded rows have room, up to 25 um off the net, and each round lengthens the paths
+that the round before repaired. The kept layout stays the one of try 12.
 
 Kept layout
 -----------
@@ -226,8 +285,9 @@ measures the clock differently (329.7 ps latency, 31.9 ps slew). The trunk net
 ``core_clk_tap_gates`` keeps every wire it had, but its extracted capacitance rose from 21.0 to
 25.6 fF: routed nets that the held-wire router freed for pin access, and new nets, now run
 beside it (the largest single gain is 1.8 fF from ``net262242``). The try 8 layout, routed
-without held wires, kept insertion at 377.7 ps. The next step is to keep freed and new nets a
-track away from the trunk nets in the scratch routing session.
+without held wires, kept insertion at 377.7 ps. Try 13 kept freed and new nets a track away
+from the trunk in the scratch routing session: insertion came back to 374.1 ps, but the timing
+rounds then did not converge (above).
 
 The 51 new flip-flops hang on 27 leaves (``build/release_1_1/eco_patch/clock_leaves.txt``). No
 tree cell was added, moved or resized, and the trunk's wiring is unchanged.
@@ -300,3 +360,34 @@ the earlier build, since the change touches no rule of its routing) gave the sam
 and ``signoff run signoff/mesarthim_ism_1_1.toml --only grid,frozen,ir`` on its layout passed
 all three (``grid`` 7 of 7). The whole sign-off and the own checks were not run again on that
 layout, and the own clock report still fails as above, so release 1.1 is not released.
+
+Clean-checkout run after the supply fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff THREADS=14 SIGNOFF_ARGS=--record`` in the same clone, updated to ``b94c8ea``
+(whose only flow change since ``d2979c8`` is the supply rules of ``flow/eco_load.tcl``), redid
+the ECO stage, the eight timing rounds (the same setup and miss counts as above, round by
+round), the final stage, the own checks and the whole sign-off, in 50 minutes. The recorded
+figures equal those of the ``d2979c8`` run, so ``runs/signoff.csv`` did not change. Excerpt:
+
+.. code-block:: text
+
+   clock_report: FAIL insertion delay 383.7 ps is at most 380 ps
+   clock_report: FAIL clock transition 45.3 ps at clkbuf_leaf_3_core_clk_tap_gates/A is at most 45 ps
+   PASS  grid         7 of 7 items passed, 70 s
+   PASS  equiv        6 of 6 items passed, 195 s
+   PASS  electrical   17 of 17 items passed, 204 s
+   PASS  slack        48 of 48 items passed, 219 s
+   PASS  frozen       7 of 7 items passed, 280 s
+   PASS  lvs          7 of 7 items passed, 377 s
+   PASS  drc          3 of 3 items passed, 706 s
+   figures: bench_pair_cycles=112 synth_cells=62360 die_area_um2=52971 cell_area_um2=13587
+   power_mw=173.87 setup_slack_ns=0.011347 hold_slack_ns=0.00811
+   SIGNOFF PASS mesarthim_ism_1_1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   make: *** [Makefile:394: signoff] Error 1
+
+The sign-off command passes on the ECO configuration, ``[frozen]`` included. ``make signoff``
+still fails, because one own check, the clock report at ``SS_aged``, fails as before; the other
+own checks (floorplan and scan targets, stage gates, four-state checks, scan shift, both
+equivalence proofs, hand-off views and timing models) pass. No release run of 1.1 was made,
+since the release needs every own check to pass, and ``release-1.1`` is not tagged.
