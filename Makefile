@@ -435,7 +435,7 @@ $(eval $(call eco_fingerprint,synth_ref,$(BUILD)/synth/synth.v $(RTL) $(SDC) $(S
 $(eval $(call eco_fingerprint,synth,$(ECO_SRC)/source.done $(ECO_BUILD)/synth_ref/choices.txt $(SDC) $(ECO_SYNTH_SDC) $(SYNTH_SCRIPT_1_1) tools/tools.mk $(VIEWS)/views.done,LANES=$(LANES)))
 $(eval $(call eco_fingerprint,patch,$(BUILD)/final/final.gds $(BUILD)/synth/synth.v $(ECO_BUILD)/synth/synth.v \
 	scripts/eco_cones.py flow/eco_patch.tcl tests/cases/scan/chains_1_1.txt flow/extract.tcl $(ECO_ROUTE_FILES) $(LAYOUT),))
-$(eval $(call eco_fingerprint,timing,$(ECO_BUILD)/eco_patch/eco_patch.odb flow/eco_timing.tcl flow/extract.tcl $(ECO_ROUTE_FILES) $(LAYOUT),))
+$(eval $(call eco_fingerprint,timing,$(ECO_BUILD)/eco_patch/eco_patch.odb flow/eco_timing.tcl flow/eco_clear.tcl flow/extract.tcl $(ECO_ROUTE_FILES) $(LAYOUT),))
 
 # Route the nets that an ECO stage changed, with every other wire held, splice them into the stage's DEF and load it
 # Arguments: the stage's DEF without those wires, the output path without extension, the stage's summary
@@ -488,22 +488,48 @@ $(ECO_BUILD)/eco_patch/eco_patch.odb: $(ECO_STAMPS)/patch.sum
 	grep "^extract:" $(ECO_BUILD)/logs/eco_patch_extract.log
 
 # Timing rounds on the patched layout, each on sign-off's extraction of the round before, until one is clean
+# Once a round is clean, or changes nothing, the clearance stage takes the wires off the nets that lie closer to the
+# clock trunk than its rule's spacing, but for those that lay so in the release 1.0 layout and keep its wire. They
+# are routed again in the corridors of their old wires, with the trunk held at its rule's spacing, as are the nets
+# of every later round. The next round times the cleared layout, and the rounds go on until one is clean, or
+# changes nothing, after the clearance. The cleared nets had wires before, so their route frees the held wires over
+# a pin only where no track is left. Where no round before it is clean or changes nothing, the clearance comes in
+# place of round ECO_CLEAR_ROUND, so that every layout gets it and is timed after it.
+ECO_TIMING_ROUNDS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14
+ECO_CLEAR_ROUND := 10
 eco-timing: $(ECO_BUILD)/eco/eco.odb
 $(ECO_BUILD)/eco/eco.odb: $(ECO_STAMPS)/timing.sum
 	rm -rf $(ECO_BUILD)/eco
 	mkdir -p $(ECO_BUILD)/eco
-	@last=$(ECO_BUILD)/eco_patch/eco_patch; \
-	for round in 1 2 3 4 5 6 7 8; do \
+	ECO_CLEAR_LIST_ONLY=1 ECO_CLEAR_IN=$(BUILD)/final/final ECO_CLEAR_OUT=$(ECO_BUILD)/eco/start \
+	    $(PNR_RUN) flow/eco_clear.tcl > $(ECO_BUILD)/logs/eco_clear_start.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/eco_clear_start.log; exit 1)
+	grep -E "^eco_clear:" $(ECO_BUILD)/logs/eco_clear_start.log
+	@last=$(ECO_BUILD)/eco_patch/eco_patch; cleared=0; export ECO_ROUTE_KEEP_RULES=0; \
+	for round in $(ECO_TIMING_ROUNDS); do \
+	    export ECO_ROUTE_FREE_TRACKS=2; \
 	    log=$(ECO_BUILD)/logs/eco_timing_$$round.log; \
 	    ECO_ROUND=$$round BUILD_DIR=$(ECO_BUILD) $(PNR_RUN) flow/eco_timing.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	    grep -E "^eco_timing:" $$log; \
-	    if grep -q "^eco_timing: round $$round clean" $$log; then break; fi; \
-	    if [ $$round -eq 8 ]; then echo "eco_timing: the last round was not timed again, the final timing judges it"; fi; \
+	    if grep -q "^eco_timing: round $$round clean" $$log || grep -q "^eco_timing: round $$round, 0 new or changed cells" $$log \
+	            || [ $$cleared -eq 0 -a $$round -eq $(ECO_CLEAR_ROUND) ]; then \
+	        if [ $$cleared -eq 1 ]; then break; fi; \
+	        echo "eco_timing: round $$round, clearance of the trunk in place of the round's edits"; \
+	        clear_log=$(ECO_BUILD)/logs/eco_clear_$$round.log; \
+	        ECO_CLEAR_IN=$$last ECO_CLEAR_OUT=$(ECO_BUILD)/eco/eco_$$round ECO_CLEAR_SUMMARY=$(ECO_BUILD)/eco/summary.rpt \
+	        ECO_CLEAR_KEEP=$(ECO_BUILD)/eco/start.clear.txt \
+	            $(PNR_RUN) flow/eco_clear.tcl > $$clear_log 2>&1 || { tail -20 $$clear_log; exit 1; }; \
+	        grep -E "^eco_clear:" $$clear_log; \
+	        cleared=1; export ECO_ROUTE_KEEP_RULES=1 ECO_ROUTE_FREE_TRACKS=1; \
+	        if grep -q "^eco_clear: 0 nets closer" $$clear_log; then break; fi; \
+	    elif [ $$round -eq $(lastword $(ECO_TIMING_ROUNDS)) ]; then \
+	        echo "eco_timing: the last round was not timed again, the final timing judges it"; \
+	    fi; \
 	    last=$(ECO_BUILD)/eco/eco_$$round; \
 	    $(call eco_route,$${last}_placed.def,$$last,$(ECO_BUILD)/eco/summary.rpt); \
 	    EXTRACT_DEF=$$last.def $(EXTRACT) > $(ECO_BUILD)/logs/eco_timing_extract_$$round.log 2>&1 \
 	        || { tail -20 $(ECO_BUILD)/logs/eco_timing_extract_$$round.log; exit 1; }; \
 	done; \
+	if [ $$cleared -eq 0 ]; then echo "eco_timing: no round was clean or left the layout as it was, so the trunk was not cleared"; exit 1; fi; \
 	echo "eco_timing: keeping $$last.odb"; cp $$last.odb $@
 	cat $(ECO_BUILD)/eco/summary.rpt
 

@@ -174,6 +174,31 @@ measured gap to sign-off (1.4 ps of setup and 0.3 ps of hold on the release 1.0 
 some room, not the 12 ps that the release 1.0 rounds keep against changes upstream. Fill, the
 GDS merge and the final extraction follow with the release 1.0 final stage.
 
+Clearance of the clock trunk
+----------------------------
+
+The clock trunk's nets on M6 and M7 carry a non-default rule of twice the layer's spacing. A held
+net is a special net, and a special net keeps no such rule, so the rounds' router put freed and
+new wires on the tracks next to the trunk, and the added coupling made the clock late
+(``runs/eco.rst``, tries 12 and 13). Once a round is clean, or changes nothing (at the latest in
+place of round 10), ``flow/eco_clear.tcl`` takes the wires off every net with a shape on M6 or
+M7 closer to a trunk net than the rule's spacing. Nets that lay as close in the release 1.0
+layout, and still have the wire they had there, stay as they are: they are part of the layout
+that the ECO keeps. The router then routes the cleared nets again, and so every net of the
+later rounds, with two changes in its scratch session:
+
+- Each held trunk shape gets a guard bar of its own net along each long side, from the layer's
+  spacing out to the rule's, so that no other wire can lie on the trunk's neighbour tracks. A
+  trunk shape widened by that spacing instead would have asked 72 nm of spacing from its
+  neighbours (ASAP7's rule for wires wider than 32 nm on M6 and M7) and kept two tracks free.
+- Each cleared net, and each held net freed for a pin or a violation, is routed within two
+  gcells of its old wire: its old wire's shapes, snapped to the gcell grid and widened by two
+  gcells, replace its global route. The global router does not count the held wires, and sent
+  the long cleared nets into a few gcells beside the trunk that had fewer tracks than nets.
+
+The round after the clearance times the cleared layout, and the rounds go on until one is clean
+or changes nothing.
+
 Rebuild
 -------
 

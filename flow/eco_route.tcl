@@ -14,6 +14,158 @@ read_def $in_def
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 set block [ord::get_db_block]
 
+# Nets under a non-default rule
+# A held net is a special net, which keeps no non-default rule, so the router would put new wires beside the clock
+# trunk at the layer's spacing, not at the rule's. With ECO_ROUTE_KEEP_RULES set, a ruled net is never freed, and
+# each of its held shapes gets a guard bar of the same net along each long side, from the layer's spacing out to
+# the rule's: no other wire can then lie nearer than the rule allows. A wider shape would not do, since ASAP7's
+# upper layers ask 72 nm of spacing from a wire wider than 32 nm, which kept two tracks free, not one. The splice
+# gives the trunk back as it was drawn, without the bars.
+set keep_rules [env_or ECO_ROUTE_KEEP_RULES 0]
+proc ruled {net} {
+    return [expr {$::keep_rules && [$net getNonDefaultRule] ne "NULL"}]
+}
+proc guard_bars {special net layer x_low y_low x_high y_high} {
+    set rule [[$net getNonDefaultRule] getLayerRule $layer]
+    if {$rule eq "NULL" || [$rule getSpacing] <= [$layer getSpacing]} {
+        return 0
+    }
+    set near [$layer getSpacing]
+    set far [$rule getSpacing]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        odb::dbSBox_create $special $layer $x_low [expr {$y_high + $near}] $x_high [expr {$y_high + $far}] NONE
+        odb::dbSBox_create $special $layer $x_low [expr {$y_low - $far}] $x_high [expr {$y_low - $near}] NONE
+    } else {
+        odb::dbSBox_create $special $layer [expr {$x_high + $near}] $y_low [expr {$x_high + $far}] $y_high NONE
+        odb::dbSBox_create $special $layer [expr {$x_low - $far}] $y_low [expr {$x_low - $near}] $y_high NONE
+    }
+    return 2
+}
+
+# Old wires as routing guides
+# A stage that takes the wires off routed nets without changing their pins, as the trunk clearance does, gives
+# their old wires in a guides file beside its DEF. Each such net, and with the trunk's rule kept each routed net
+# freed here, is then routed in the gcells of its old wire and two gcells around it, not where the global router
+# sends it: that router does not count the held wires, and led long nets into gcells beside the trunk that had
+# fewer tracks than nets once the trunk's neighbour tracks were barred (runs/eco.rst, try 14).
+set old_wires [dict create]
+set guide_file [env_or ECO_ROUTE_GUIDES [file rootname $in_def].guides]
+set use_old_wires [expr {$keep_rules || [file exists $guide_file]}]
+if {[file exists $guide_file]} {
+    set handle [open $guide_file]
+    set name ""
+    foreach line [split [read $handle] \n] {
+        set line [string trim $line]
+        if {$line eq "" || $line eq "("} continue
+        if {$line eq ")"} {
+            set name ""
+        } elseif {$name eq ""} {
+            set name $line
+        } else {
+            lassign $line x_low y_low x_high y_high layer
+            dict lappend old_wires $name [list $layer $x_low $y_low $x_high $y_high]
+        }
+    }
+    close $handle
+    puts "eco_route: [dict size $old_wires] nets with their old wires as guides from $guide_file"
+}
+proc box_entries {layer box {via NULL} {x 0} {y 0}} {
+    if {$via eq "NULL"} {
+        return [list [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    }
+    set entries {}
+    foreach via_box [$via getBoxes] {
+        set via_layer [$via_box getTechLayer]
+        if {$via_layer eq "NULL" || [$via_layer getType] ne "ROUTING"} continue
+        lappend entries [list [$via_layer getName] [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
+            [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
+    }
+    return $entries
+}
+proc note_old_wire {net} {
+    if {!$::use_old_wires || [dict exists $::old_wires [$net getName]]} return
+    set entries {}
+    if {[$net isSpecial]} {
+        foreach special [$net getSWires] {
+            foreach sbox [$special getWires] {
+                if {[$sbox isVia]} {
+                    lassign [$sbox getViaXY] x y
+                    lappend entries {*}[box_entries NULL NULL [$sbox getTechVia] $x $y]
+                } else {
+                    lappend entries {*}[box_entries [$sbox getTechLayer] $sbox]
+                }
+            }
+        }
+    } elseif {[$net getWire] ne "NULL"} {
+        $::walker begin [$net getWire]
+        while {[$::walker next $::shape]} {
+            if {[$::shape isVia]} {
+                if {[$::shape getTechVia] eq "NULL"} continue
+                lassign [$::shape getViaXY] x y
+                lappend entries {*}[box_entries NULL NULL [$::shape getTechVia] $x $y]
+            } else {
+                lappend entries {*}[box_entries [$::shape getTechLayer] [$::shape getBox]]
+            }
+        }
+    }
+    dict set ::old_wires [$net getName] $entries
+}
+
+# Guides of the global route, with the old wire of each net that has one in their place, snapped to the gcells
+set guide_reach [env_or ECO_ROUTE_GUIDE_REACH 2]
+proc snap {lines end low high} {
+    set first [expr {max([lsearch -integer -sorted -bisect $lines $low] - $::guide_reach, 0)}]
+    set last [expr {[lsearch -integer -sorted -bisect $lines [expr {$high - 1}]] + 1 + $::guide_reach}]
+    set low_line [lindex $lines $first]
+    set high_line [expr {$last < [llength $lines] ? [lindex $lines $last] : $end}]
+    return [list $low_line $high_line]
+}
+proc use_old_guides {} {
+    set routed_file $::out_base.global.guides
+    set grid [$::block getGCellGrid]
+    set x_lines [lsort -integer -unique [$grid getGridX]]
+    set y_lines [lsort -integer -unique [$grid getGridY]]
+    set die [$::block getDieArea]
+    set handle [open $routed_file]
+    set text [read $handle]
+    close $handle
+    set out [open $::out_base.old.guides w]
+    set name ""
+    set replaced 0
+    foreach line [split $text \n] {
+        set line [string trim $line]
+        if {$line eq ""} continue
+        if {$name eq ""} {
+            set name $line
+            set keep [expr {![dict exists $::old_wires $name]}]
+            puts $out $name
+            if {!$keep} {
+                puts $out "("
+                set seen [dict create]
+                foreach entry [dict get $::old_wires $name] {
+                    lassign $entry layer x_low y_low x_high y_high
+                    lassign [snap $x_lines [$die xMax] $x_low $x_high] x_low x_high
+                    lassign [snap $y_lines [$die yMax] $y_low $y_high] y_low y_high
+                    set guide "$x_low $y_low $x_high $y_high $layer"
+                    if {![dict exists $seen $guide]} {
+                        dict set seen $guide 1
+                        puts $out $guide
+                    }
+                }
+                incr replaced
+            }
+        } elseif {$line eq ")"} {
+            puts $out $line
+            set name ""
+        } elseif {$keep} {
+            puts $out $line
+        }
+    }
+    close $out
+    read_guides $::out_base.old.guides
+    puts "eco_route: $replaced nets routed in the gcells of their old wires"
+}
+
 # Free the wires that shut in a pin to connect
 # Held metal on the M2 tracks over a pin leaves it no way in (DRT-0073). Where fewer than two tracks over a pin of a
 # net to route are free near it, the routed nets on those tracks are routed again too.
@@ -73,7 +225,7 @@ proc shut_pins {nets need} {
                     foreach span [dict get $::on_track $track] {
                         lassign $span left right other
                         if {$left < $high && $right > $low && $other ne $net && ![dict exists $::freed $other]
-                                && ![dict exists $picked $other]} {
+                                && ![dict exists $picked $other] && ![ruled $other]} {
                             lappend taken $other
                         }
                     }
@@ -140,7 +292,7 @@ foreach name [split [string trim [read [open $cell_file]]] \n] {
         if {![dict exists $on_track $track]} continue
         foreach span [dict get $on_track $track] {
             lassign $span left right other
-            if {$left < [$box xMax] + $reach && $right > [$box xMin] - $reach} {
+            if {$left < [$box xMax] + $reach && $right > [$box xMin] - $reach && ![ruled $other]} {
                 dict set freed $other 1
             }
         }
@@ -150,6 +302,7 @@ puts "eco_route: $over_cells new or changed cells with metal on M2"
 
 foreach other [dict keys $freed] {
     if {[$other getWire] ne "NULL"} {
+        note_old_wire $other
         odb::dbWire_destroy [$other getWire]
     }
 }
@@ -160,6 +313,8 @@ puts "eco_route: [dict size $freed] routed nets freed in all"
 # fixed shape of that net and neither moves nor reroutes it.
 set held_nets 0
 set held_shapes 0
+set ruled_nets 0
+set guard_shapes 0
 set to_route {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -171,6 +326,7 @@ foreach net [$block getNets] {
         continue
     }
     set special [odb::dbSWire_create $net ROUTED]
+    set is_ruled [ruled $net]
     $walker begin $wire
     while {[$walker next $shape]} {
         if {[$shape isVia]} {
@@ -180,11 +336,26 @@ foreach net [$block getNets] {
             }
             lassign [$shape getViaXY] x y
             odb::dbSBox_create $special $via $x $y NONE
+            if {$is_ruled && [$shape getTechVia] ne "NULL"} {
+                foreach box [$via getBoxes] {
+                    set layer [$box getTechLayer]
+                    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+                    incr guard_shapes [guard_bars $special $net $layer [expr {$x + [$box xMin]}] \
+                        [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                }
+            }
         } else {
             set box [$shape getBox]
-            odb::dbSBox_create $special [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+            set layer [$shape getTechLayer]
+            odb::dbSBox_create $special $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+            if {$is_ruled} {
+                incr guard_shapes [guard_bars $special $net $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
         }
         incr held_shapes
+    }
+    if {$is_ruled} {
+        incr ruled_nets
     }
     odb::dbWire_destroy $wire
     $net setSpecial
@@ -192,6 +363,9 @@ foreach net [$block getNets] {
 }
 puts "eco_route: $held_nets held nets"
 puts "eco_route: $held_shapes held shapes"
+if {$keep_rules} {
+    puts "eco_route: $ruled_nets held nets under a non-default rule, $guard_shapes guard bars along their shapes"
+}
 puts "eco_route: [llength $to_route] nets to route"
 if {![llength $to_route]} {
     puts "eco_route: no net without wiring in $in_def, nothing to route"
@@ -202,9 +376,10 @@ if {![llength $to_route]} {
 
 # Free a held net for the router
 proc free_held {net} {
-    if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    if {![$net isSpecial] || [$net getSigType] in {POWER GROUND} || [ruled $net]} {
         return 0
     }
+    note_old_wire $net
     foreach special [$net getSWires] {
         odb::dbSWire_destroy $special
     }
@@ -233,7 +408,12 @@ proc shut_cells {} {
 # The track count above misses a few pins that via and end-of-line rules shut in.
 proc route_with_access {} {
     for {set attempt 1} {$attempt <= 4} {incr attempt} {
-        global_route -allow_congestion
+        if {$::use_old_wires && [dict size $::old_wires]} {
+            global_route -allow_congestion -guide_file $::out_base.global.guides
+            use_old_guides
+        } else {
+            global_route -allow_congestion
+        }
         if {![catch {detailed_route -output_drc $::out_base.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
                 -verbose 1} message]} {
             return
