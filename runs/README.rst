@@ -360,3 +360,23 @@ The records beside this file give the paths, the diagnosis and what followed.
      - 0
      - 13,587
      - ``eco.rst``
+   * - release 1.1 trunk clearance after the timing rounds (try 14, working tree)
+     - ``603e357`` to ``c9732cd``
+     - ECO, timing rounds, clearance
+     - +12.3 (flow)
+     - 0
+     - +8.1 (flow)
+     - 
+     - 0
+     - 
+     - ``eco.rst``
+   * - release 1.1 ``make signoff`` in a fresh clone, recorded (SIGNOFF PASS 28, every own check passes)
+     - ``c9732cd``
+     - ECO, sign-off
+     - +12.2 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 
+     - 0
+     - 13,587
+     - ``eco.rst``

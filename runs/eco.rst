@@ -7,12 +7,14 @@ THREADS=8`` on commit ``7aadc5c`` wrote a ``final.def`` that is the same file, b
 as the one of the release 1.0 sign-off run in a fresh clone of ``1c0831f``.
 
 Tries 1 to 8 were run in this working tree at commits up to ``12376f3``, tries 9 to 12 at
-``6eb86be`` to ``280b501``. The kept layout comes from ``make signoff THREADS=14
-SIGNOFF_ARGS=--record`` in a fresh clone of ``d2979c8``, whose release 1.0 stages had been
-built at ``6eb86be`` in the same clone (``make final``; the later commits change no input of
-those stages, so make redid none of them). That clone's release 1.0 ``final.def`` is the same
-file as the working tree's, and its ECO ``final.def`` is the same file as the one of try 12.
-No release run of 1.1 was made.
+``6eb86be`` to ``280b501``, try 13 at ``b94c8ea`` with uncommitted scripts, and try 14 at
+``603e357`` to ``c9732cd``. The kept layout is that of try 14: it comes from ``make signoff
+THREADS=14 SIGNOFF_ARGS=--record`` in a fresh clone of ``c9732cd`` on a new machine, which
+built every stage from the committed files, release 1.0 included, in 73 minutes. Its ECO
+timing rounds gave the same figures, round by round, as the working tree's and as a second
+build at 8 threads (``make eco-final eco-gate eco-check eco-scan eco-clocks THREADS=8`` in a
+separate checkout of ``c9732cd``, all passing). The layout of try 12, the kept one before, is
+described below under its own headings.
 
 Attempts
 --------
@@ -160,16 +162,269 @@ round figures were not kept; the table gives only figures read from a run's own 
        in them rerouted 5,915 to 8,989 nets against the goal of 3,000
      - the tracks beside the trunk carry the ECO's wiring in the crowded rows around the
        trunk (the router reported more nets than tracks there); dropped
+   * - 14a
+     - the rounds of try 12 (round 9 changed nothing: one miss left, the clock transition of
+       45.3 ps); then the nets nearer a trunk net than its rule's spacing, but for the 13 that
+       lay so in release 1.0 with the same wire, freed (143) and routed again with the trunk
+       widened as in 13a, a pin freeing held wires only where no track was left
+     - 2,488 router violations on routed nets in the first pass; freeing the held nets in them
+       rerouted 5,944 more nets
+     - ASAP7's M6 and M7 ask 72 nm of spacing from a wire wider than 32 nm, so the widened
+       trunk kept two tracks free on each side, not one; stopped
+   * - 14b
+     - 14a without any guard on the trunk
+     - 2,211 router violations in the first pass, the router reporting more nets than tracks
+       at a few places around ``core_clk_centre_east``
+     - the global router, which does not count the held wires, sent the long cleared nets
+       into the same few gcells
+   * - 14c
+     - 14b, each cleared or freed net routed within the gcells of its old wire
+     - no violation in the first pass
+     - the corridors of the old wires hold the nets
+   * - 14d, 14e
+     - 14c with the widened trunk of 14a, then with guard bars of the trunk's own net on its
+       neighbour tracks in place of the widening
+     - 2,266 and 2,209 router violations on routed nets in the first pass (reports among held
+       nets alone fell from 1,010 to 91 with the bars)
+     - a corridor of one gcell has no room for a net that must leave its track
+   * - 14f
+     - 14e, with the corridors widened by two gcells on every side
+     - no violation; the round after it: setup +12.47 ps, hold +8.11 ps, 12 slew misses, no
+       net left nearer the trunk than its rule's spacing but the 12 start nets
+     - taken into the flow (``flow/eco_clear.tcl``, ``flow/eco_route.tcl``)
+   * - 14g
+     - the committed flow of ``c9732cd``: the clearance after round 9, which changed nothing,
+       then rounds with the guard bars in every route
+     - round 10 +12.47 ps and 12 slew misses, round 11 +12.28 ps and 3, round 12 clean
+       (+12.28 ps setup, +8.11 ps hold); 2,818 nets rerouted; own clock report at
+       ``SS_aged``: 374.8 ps insertion, 44.4 ps skew, 42.9 ps clock transition (pass)
+     - kept; rebuilt from a clean checkout below
 
 Try 13 ran in this working tree and in a second checkout at ``b94c8ea`` with the changed
 scripts uncommitted, at 14 threads. It shows that keeping the trunk's spacing in the scratch
 session restores the release 1.0 insertion delay, and that the timing rounds, as they stand,
 do not converge once the new wires keep away from the trunk: slew repair places its buffers
 where the crowded rows have room, up to 25 um off the net, and each round lengthens the paths
-that the round before repaired. The kept layout stays the one of try 12.
+that the round before repaired. The kept layout stayed the one of try 12.
+
+Try 14 ran in this working tree at 14 threads, on a machine where every build was made anew
+from the committed files: ``make final`` at ``603e357`` rebuilt release 1.0, and ``make
+eco-timing`` repeated the ECO stage and rounds 1 to 9 of try 12 figure for figure. Tries 14a to
+14f ran by hand on round 8's layout; 14g is the committed flow. Instead of guarding the trunk in
+every route, which try 13 showed to unsettle the rounds, the rounds run as in try 12, and the
+clearance stage comes once a round is clean or changes nothing; only the rounds after it route
+with the guard.
 
 Kept layout
 -----------
+
+The ECO stage is that of try 12: it copied 460 gates and added 51 registers, 133 buffers on
+start nets (33 of them inverter pairs), the scan buffers and 228 buffers for far groups of
+loads (943 cells), swept 41 gates and touched 1,163 nets. The router held every other wire,
+freed 466 routed nets so that new pins had a way in, and routed 1,628 nets with no violation.
+Rounds 1 to 8 are those of try 12. Round 9 changed nothing, with one miss left, the clock
+transition at ``clkbuf_leaf_3_core_clk_tap_gates/A``, so the clearance stage came in its
+place: 155 nets lay nearer a trunk net than its rule's spacing, 12 of them start nets with
+their release 1.0 wire, which stayed; the other 143 (42 beside ``core_clk_centre_east``, 33
+beside ``core_clk_tap_gates``) were routed again in the corridors of their old wires, with 73
+held nets freed over pins and no violation. Rounds 10 and 11 repaired what the new wires
+missed, routed with the guard bars, and round 12 was clean. ``runs/routed_1_1.png`` shows the
+kept layout, drawn from its final DEF by ``flow/picture.tcl`` and ``scripts/shrink_picture.py``
+as ``make picture-routed`` draws release 1.0.
+
+.. list-table:: Timing rounds of the kept layout (flow timing on sign-off's extraction, ``SS_aged`` setup, worst hold)
+   :header-rows: 1
+
+   * - timed layout
+     - setup
+     - hold
+     - slew or capacitance misses
+   * - ECO stage
+     - +10.01 ps
+     - +7.85 ps
+     - 1,224
+   * - after round 1
+     - +10.38 ps
+     - +7.88 ps
+     - 144
+   * - after round 2
+     - +5.07 ps
+     - +7.89 ps
+     - 37
+   * - after rounds 3 and 4
+     - -20.27 and -19.53 ps
+     - +7.89 ps
+     - 36 and 27
+   * - after rounds 5, 6 and 7
+     - +11.55, +11.40 and +11.38 ps
+     - +8.08 ps
+     - 37, 6 and 2
+   * - after round 8 (round 9 changed nothing)
+     - +11.38 ps
+     - +8.09 ps
+     - 1 (the clock transition)
+   * - after the clearance
+     - +12.47 ps
+     - +8.11 ps
+     - 12
+   * - after round 10
+     - +12.28 ps
+     - +8.11 ps
+     - 3
+   * - after round 11 (round 12 clean, kept)
+     - +12.28 ps
+     - +8.11 ps
+     - 0
+   * - final layout (sign-off)
+     - +12.24 ps
+     - +8.13 ps
+     - 0
+
+Rounds 3 and 4 lost setup on a path that their repair then mended; the rounds do not undo a
+round that loses slack, which is listed as a weakness.
+
+New paths on the kept final layout, timed at ``SS_aged`` in one session on the final SPEF
+(``func`` mode, the flow's timing; the worst path of the whole design is +12.24 ps at
+sign-off): into the 20 ``pair_cost`` registers +53.9 ps of setup and +117.6 ps of hold, into
+the 31 ``cost_sum`` registers +78.8 and +138.4 ps, and into ``rec_data[62:32]``, which the
+picture record loads from ``cost_sum``, +18.9 ps of setup at ``rec_data[33]``. From there the
+bits take the formatter's existing paths to ``rec_tdata``, which the ECO did not change.
+
+.. list-table:: Frozen comparison with the release 1.0 layout (sign-off ``frozen`` and ``goals``)
+   :header-rows: 1
+
+   * - figure
+     - ECO layout
+     - goal
+   * - cells moved
+     - 0
+     - 0
+   * - cells resized
+     - 0
+     - 
+   * - cells added
+     - 1,656 (51 flip-flops, 1,605 other cells)
+     - at most 2,000
+   * - cells removed (the swept gates)
+     - 41
+     - at most 60
+   * - nets rerouted
+     - 2,818
+     - at most 3,000 (the first plan's 2,000 is not met)
+
+Clock
+-----
+
+Own clock report (``make eco-clocks``) before (release 1.0 layout) and after the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion before
+     - insertion after
+     - skew before
+     - skew after
+     - transition after
+   * - ``SS_aged``
+     - 374.1 ps
+     - 374.8 ps (limit 380)
+     - 44.7 ps
+     - 44.4 ps
+     - 42.9 ps (limit 45; 42.4 ps before)
+   * - ``SS``
+     - 351.8 ps
+     - 352.4 ps
+     - 41.4 ps
+     - 41.2 ps
+     - 42.3 ps
+   * - ``TT``
+     - 275.3 ps
+     - 275.8 ps
+     - 28.5 ps
+     - 28.3 ps
+     - 36.2 ps
+   * - ``FF``
+     - 235.5 ps
+     - 235.9 ps
+     - 23.7 ps
+     - 23.8 ps
+     - 34.5 ps
+
+Every clock target is met at every corner. The latest sink at ``SS_aged`` is now
+``u_window.bc_vector[13]`` at 374.8 ps (``u_window.bc_vector[231]`` at 374.1 ps before). The 51
+new flip-flops hang on 27 leaves (``build/release_1_1/eco_patch/clock_leaves.txt``). No tree
+cell was added, moved or resized, and the trunk's wiring is unchanged (sign-off ``frozen``,
+``clock_tree``); trunk wire below M6 stays 41.9 um in all. After the clearance, no net lies
+nearer a trunk net than its rule's spacing but the 12 that did so in release 1.0.
+
+Own checks
+----------
+
+All were run by ``make signoff`` in the fresh clone of ``c9732cd``, on the kept layout, and all
+pass.
+
+* Floorplan and scan targets on the ECO's final DEF (``make eco-check``): the 14 ``core_clk``
+  chains hold 776 or 777 flops and the two ``dec_clk`` chains 1,094.
+* Stage gates (``make eco-gate``): the ECO stage and the rounds have no router violation, the
+  final layout no unrouted net; setup, hold and limits pass in both modes at every corner on
+  the flow's timing of the final layout (``func``: +12.28 ps setup at ``SS_aged``, +8.11 ps
+  hold at ``FF``).
+* Clock reports at every corner (``make eco-clocks``): pass (above).
+* Four-state reset check of the patched RTL and of the ECO's final netlist (``make
+  eco-xcheck``): both pass.
+* Scan shift through all 16 chains of the ECO netlist (``make eco-scan``): passes, 13,065 scan
+  flops.
+* Equivalence (``make eco-equiv``): the patched netlist equals the patched RTL (13 s), and the
+  ECO's final netlist equals the patched netlist (6 s).
+* Hand-off views and their timing models against the block (``make eco-handoff``): the
+  abstract and Liberty checks pass, and every model agrees with the block, the largest
+  difference being +5.24 ps at ``SS_aged``, +5.25 at ``SS``, +3.29 at ``TT`` and +2.36 at
+  ``FF`` (``rec_tready`` hold, pessimistic).
+* Bench on two planted cost faults (``make eco-bench-bad``): not part of ``make signoff``; run
+  at ``12376f3``, both fail as they must; the bench and RTL patches have not changed since,
+  and CI runs it.
+
+Sign-off
+--------
+
+Excerpt of ``make signoff THREADS=14 SIGNOFF_ARGS=--record`` in the fresh clone of ``c9732cd``
+(73 minutes in all, the whole sign-off 18 of them):
+
+.. code-block:: text
+
+   eco_clear: 12 nets as close in the start layout, with its wire, left as they are
+   eco_clear: 143 nets closer to the trunk than its rule's spacing, their wires taken off
+   eco_route: 68 held nets under a non-default rule, 2394 guard bars along their shapes
+   eco_route: 216 nets routed in the gcells of their old wires
+   eco_route: 0 router violations
+   eco_timing: round 12, setup 12.277 ps, hold 8.108 ps, 0 slew or capacitance misses, 0 router violations
+   clock_report: PASS insertion delay 374.8 ps is at most 380 ps
+   clock_report: PASS skew 44.4 ps is at most 60 ps
+   clock_report: PASS clock transition 42.9 ps at u_candgen.own[26]$_DFFE_PP_/CLK is at most 45 ps
+   SCAN PASS 16 chains, 13065 flops
+   equiv_layout: PASS, final.odb equals synth.v, 6 s
+   PASS  grid         7 of 7 items passed, 74 s
+   PASS  electrical   17 of 17 items passed, 240 s
+   PASS  slack        48 of 48 items passed, 259 s
+   PASS  equiv        6 of 6 items passed, 263 s
+   PASS  frozen       7 of 7 items passed, 332 s
+   PASS  lvs          7 of 7 items passed, 439 s
+   PASS  routing      6 of 6 items passed, 531 s
+   PASS  clocks       20 of 20 items passed, 745 s
+   PASS  ir           2 of 2 items passed, 818 s
+   PASS  drc          3 of 3 items passed, 864 s
+   PASS  goals        6 of 6 items passed, 0 s
+   figures: bench_pair_cycles=112 synth_cells=62360 die_area_um2=52971 core_area_um2=51760 cell_area_um2=13587
+   wire_length_um=8.5208e+05 power_mw=173.85 period_ns=0.952 setup_slack_ns=0.012237 hold_slack_ns=0.008132
+   SIGNOFF PASS mesarthim_ism_1_1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The clone lay outside the folder that holds the project's lock, so ``lock`` had nothing to
+compare there (N/A); ``signoff lock`` in this working tree gives ``LOCK PASS``. The recorded
+figures are in ``runs/signoff.csv``.
+
+Layout of try 12
+----------------
 
 The ECO stage copied 460 gates and added 51 registers, 133 buffers on start nets (33 of them
 inverter pairs), the scan buffers and 228 buffers for far groups of loads (943 cells), swept
@@ -239,8 +494,8 @@ round that loses slack, which is listed as a weakness.
      - 2,719
      - at most 3,000 (the first plan's 2,000 is not met)
 
-Clock
------
+Clock of the try 12 layout
+--------------------------
 
 Own clock report (``make eco-clocks``) before (release 1.0 layout) and after the ECO:
 
@@ -292,8 +547,8 @@ rounds then did not converge (above).
 The 51 new flip-flops hang on 27 leaves (``build/release_1_1/eco_patch/clock_leaves.txt``). No
 tree cell was added, moved or resized, and the trunk's wiring is unchanged.
 
-Own checks
-----------
+Own checks on the try 12 layout
+-------------------------------
 
 All were run by ``make signoff`` in the clean clone, on the kept layout.
 
@@ -318,8 +573,8 @@ All were run by ``make signoff`` in the clean clone, on the kept layout.
 * Bench on two planted cost faults (``make eco-bench-bad``): run at ``12376f3``, both fail as
   they must; the bench and RTL patches have not changed since.
 
-Sign-off
---------
+Sign-off of the try 12 layout
+-----------------------------
 
 Excerpt of ``make signoff THREADS=14 SIGNOFF_ARGS=--record`` in the fresh clone of ``d2979c8``
 (own checks first, then the whole sign-off, 14 minutes):

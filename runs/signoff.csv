@@ -14,16 +14,16 @@ mesarthim_ism,synth_cells,61737
 mesarthim_ism,timed_endpoints,57846
 mesarthim_ism,wire_length_um,804188
 mesarthim_ism_1_1,bench_pair_cycles,112
-mesarthim_ism_1_1,cell_area_um2,13586.7
+mesarthim_ism_1_1,cell_area_um2,13587.2
 mesarthim_ism_1_1,core_area_um2,51760.2
 mesarthim_ism_1_1,die_area_um2,52970.9
 mesarthim_ism_1_1,excepted_endpoints,556
 mesarthim_ism_1_1,exceptions,13
-mesarthim_ism_1_1,hold_slack_ns,0.00811
+mesarthim_ism_1_1,hold_slack_ns,0.008132
 mesarthim_ism_1_1,max_delays_ns,0.952
 mesarthim_ism_1_1,period_ns,0.952
-mesarthim_ism_1_1,power_mw,173.868
-mesarthim_ism_1_1,setup_slack_ns,0.011347
+mesarthim_ism_1_1,power_mw,173.851
+mesarthim_ism_1_1,setup_slack_ns,0.012237
 mesarthim_ism_1_1,synth_cells,62360
 mesarthim_ism_1_1,timed_endpoints,58050
-mesarthim_ism_1_1,wire_length_um,851823
+mesarthim_ism_1_1,wire_length_um,852082
