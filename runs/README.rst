@@ -380,3 +380,13 @@ The records beside this file give the paths, the diagnosis and what followed.
      - 0
      - 13,587
      - ``eco.rst``
+   * - release 1.1 release run (``signoff run --release``, SIGNOFF PASS 30), tagged ``release-1.1``
+     - ``fca90fe``
+     - sign-off
+     - +12.2 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 
+     - 0
+     - 13,587
+     - ``eco.rst``

@@ -423,6 +423,36 @@ The clone lay outside the folder that holds the project's lock, so ``lock`` had 
 compare there (N/A); ``signoff lock`` in this working tree gives ``LOCK PASS``. The recorded
 figures are in ``runs/signoff.csv``.
 
+Release run
+-----------
+
+``signoff run signoff/mesarthim_ism_1_1.toml --release`` in the same clone, updated to
+``fca90fe`` (which changes only records and documents after ``c9732cd``, so the layout, netlist
+and views are those of the run above), with the project's lock in reach, in 19 minutes:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  grid         7 of 7 items passed, 77 s
+   PASS  equiv        6 of 6 items passed, 239 s
+   PASS  electrical   17 of 17 items passed, 252 s
+   PASS  slack        48 of 48 items passed, 262 s
+   PASS  frozen       7 of 7 items passed, 336 s
+   PASS  lvs          7 of 7 items passed, 430 s
+   PASS  routing      6 of 6 items passed, 582 s
+   PASS  ir           2 of 2 items passed, 706 s
+   PASS  clocks       20 of 20 items passed, 755 s
+   PASS  drc          3 of 3 items passed, 857 s
+   PASS  rtl          7 of 7 items passed, 1115 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_pair_cycles=112 synth_cells=62360 die_area_um2=52971 core_area_um2=51760 cell_area_um2=13587
+   wire_length_um=8.5208e+05 power_mw=173.85 period_ns=0.952 setup_slack_ns=0.012237 hold_slack_ns=0.008132
+   SIGNOFF PASS mesarthim_ism_1_1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``fca90fe`` is tagged ``release-1.1``. The recorded figures matched ``runs/signoff.csv``
+(``record`` 16 of 16).
+
 Layout of try 12
 ----------------
 
@@ -614,7 +644,7 @@ With that change, ``make eco-final THREADS=14`` in this working tree (the ECO st
 the earlier build, since the change touches no rule of its routing) gave the same timing rounds,
 and ``signoff run signoff/mesarthim_ism_1_1.toml --only grid,frozen,ir`` on its layout passed
 all three (``grid`` 7 of 7). The whole sign-off and the own checks were not run again on that
-layout, and the own clock report still fails as above, so release 1.1 is not released.
+layout, and the own clock report still failed as above, so release 1.1 was not released then.
 
 Clean-checkout run after the supply fix
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -644,5 +674,6 @@ figures equal those of the ``d2979c8`` run, so ``runs/signoff.csv`` did not chan
 The sign-off command passes on the ECO configuration, ``[frozen]`` included. ``make signoff``
 still fails, because one own check, the clock report at ``SS_aged``, fails as before; the other
 own checks (floorplan and scan targets, stage gates, four-state checks, scan shift, both
-equivalence proofs, hand-off views and timing models) pass. No release run of 1.1 was made,
-since the release needs every own check to pass, and ``release-1.1`` is not tagged.
+equivalence proofs, hand-off views and timing models) pass. No release run of 1.1 was made
+on that layout, since the release needs every own check to pass; the release run above is of
+the kept layout of try 14.
