@@ -75,7 +75,9 @@ mode = "func"
 start = "build/mesarthim_ism/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The new registers are new clock tree sinks. The gates below are the ones that the ECO stage swept once the
-# changed registers' inputs were reconnected (build/release_1_1/eco_patch/swept.txt lists them).
+# changed registers' inputs were reconnected. They are typed in from build/release_1_1/eco_patch/swept.txt, which
+# flow/eco_patch.tcl writes, one name a line and in the same order, and 'make swept-check' fails when the two lists
+# differ.
 except = ["u_consolidate.cost_sum*", "u_consolidate.pair_cost*",
     "hold362091",
     "hold381042",
