@@ -66,7 +66,7 @@ Ports
    * - ``scan_en``, ``scan_in[15:0]``
      - in
      - 
-     - scan shift enable and chain inputs; hold ``scan_en`` low in functional mode
+     - scan shift enable and chain inputs; hold ``scan_en`` low in functional mode, where ``scan_in`` has no effect
    * - ``scan_out[15:0]``
      - out
      - 
@@ -266,8 +266,15 @@ with ``d = (ref_number - side_number) mod 65536``, the reference is the same pic
 * Newer: the side picture gets no references. It is not scored, and its picture record
   carries status 3. The header is compared with the next side picture.
 
-A header waits, with ``ref_tready`` low, until a side picture is there to compare with. The
-channel field is carried for tracing and is not compared. Once a matched picture has been
+A header waits until a side picture is there to compare with, that is, until the picture
+start of the side picture that it is compared with first has been parsed. Before a header
+is compared, the port takes at most three beats: the header and the two beats after it.
+They wait in the port, and ``ref_tready`` stays low until the header is compared. These
+beats are never lost or matched to another picture, and a decoder reset leaves them
+waiting. A core reset discards them with the rest of the reference store, so a header that
+was taken before ``core_rst_n`` fell and not yet compared is lost. After a core reset, the
+vector DMA starts again with the header of the first picture whose start the decoder sends
+after the reset. The channel field is carried for tracing and is not compared. Once a matched picture has been
 scored, or cut short, the rest of its reference beats are dropped.
 
 Records (``rec_``)
@@ -312,6 +319,9 @@ of a picture's records.
    * - ``[31:0]``
      - frame winner, y then x
 
+Each vector component in a record is a 16-bit two's complement number, the 14-bit value
+sign-extended.
+
 .. list-table:: Picture record
    :header-rows: 1
 
@@ -332,7 +342,7 @@ of a picture's records.
    * - ``[4]``
      - vote valid (status 0 only)
    * - ``[3]``
-     - vote: 0 frame, 1 field
+     - vote: 0 frame, 1 field; 0 when bit 4 is 0
    * - ``[2:0]``
      - status
 
@@ -366,8 +376,9 @@ pair records are the same in both releases.
 
 Records leave in order. A picture's pair records come in pair order, and its picture record
 follows its last pair record. A picture that is cut short has pair records for its
-complete rows only (a row is complete when both macroblocks of its last pair were
-accepted). Status 3 and 4 pictures have no pair records.
+complete rows only. A row is complete when the parser has taken both macroblocks of its last
+pair out of the dual-clock FIFO, so a beat that was accepted on ``side_`` but is still in the
+FIFO does not count. Status 3 and 4 pictures have no pair records.
 
 Function
 --------
@@ -491,8 +502,8 @@ vectors serve the top and bottom classes, and ``to_frame(top, bottom)`` serves t
 class.
 
 With ``LANES`` scoring lanes, round q scores schedule indices ``q*LANES`` to
-``q*LANES + LANES - 1`` that are below 96. A pair takes ``16 * ceil(96 / LANES)`` cycles: 128
-at 12 lanes.
+``q*LANES + LANES - 1`` that are below 96. A pair takes ``16 * ceil(96 / LANES)`` cycles. The
+block has 14 lanes, so a pair takes 112 cycles.
 
 Costs
 ~~~~~
@@ -533,8 +544,9 @@ reference store two. Banks are handed out to rows in stream order across picture
 ``side_`` and ``ref_`` stall (``tready`` low) when they run more than one row ahead of
 scoring. The picture queue holds at most three parsed pictures whose scoring has not ended.
 
-When ``rec_tready`` stays low, records collect in the 128-record output buffer. When it
-is full, scoring stalls and, behind it, both input streams.
+When ``rec_tready`` stays low, records collect in the output buffer until 126 wait, the
+one shown on ``rec_`` included. Scoring then stalls and, behind it, both input streams.
+While records wait and ``rec_tready`` is high, a record leaves in every cycle.
 
 Pair starts
 ~~~~~~~~~~~
@@ -547,7 +559,9 @@ later, or at once when scoring is idle, and take 13 core cycles. The reference v
 fetched and scaled even while scoring stalls.
 
 The pairs of one row therefore start exactly ``16 * ceil(96 / LANES)`` scoring cycles apart,
-and so does the first pair of the picture's next row when that row was ready in time. A
+and so does the first pair of the picture's next row when that row was ready in time. The
+first pair of a picture whose first row was ready in time also starts that many cycles
+after the last pair of the picture before it. A
 first pair whose row becomes ready later starts 14 scoring cycles after its row, or sooner
 if scoring stalls in between.
 
@@ -620,13 +634,19 @@ behind the port is reset one cycle after its handshake output falls, and never e
 
 A picture counts as being received once its picture start has been parsed. A picture start
 accepted at least 11 ``dec_clk`` cycles before ``dec_rst_n`` falls, with nothing ahead of it
-in the FIFO, has been parsed, so its picture is cut short with status 1. One accepted later
-may be discarded with the FIFO and then leaves no record.
+in the FIFO, has been parsed, so its picture is cut short with status 1. One accepted less
+than 11 ``dec_clk`` cycles before the fall may be discarded with the FIFO, and its picture
+then leaves no record. A picture start or configuration packet accepted after either pin
+falls, and a reference header accepted after ``core_rst_n`` falls, is always discarded.
 
 ``dec_rst_n`` alone
   empties the FIFO and resets the parser. The picture being received is cut short with
   status 1: its complete rows are scored and recorded, and its partial row is discarded.
-  Pictures that were completely received are scored normally. Contexts, the reference
+  Pictures that were completely received, that is, whose last beat the parser has taken
+  from the FIFO, are scored normally. Beats still in the FIFO are lost, however long ago
+  they were accepted. While the parser waits for a window bank, because scoring is a row
+  behind or stalls under ``rec_`` back-pressure, accepted beats can stay in the FIFO for any
+  number of cycles. Contexts, the reference
   store and everything behind the parser keep running.
 
 ``core_rst_n`` alone
@@ -645,6 +665,6 @@ After either reset
 Throughput
 ----------
 
-At 12 lanes a pair takes 128 scoring cycles. Scoring stalls only when a row's inputs are not
-yet complete or the output buffer is full. The block carries 64 channels of 1080i at 30
+With its 14 lanes a pair takes 112 scoring cycles. Scoring stalls only when a row's inputs are not
+yet complete or 126 records wait on ``rec_``. The block carries 64 channels of 1080i at 30
 frames/s as long as the mean over a picture stays within 134 core cycles per pair.
