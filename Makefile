@@ -361,21 +361,23 @@ function: $(VIEWS)/views.done
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
 # What CI runs on every landing
+# The testbench, coverage and mutants run for the release under work, 1.2; those of 1.0 and 1.1 are the 'function'
+# and 'eco-function' targets, which passed at their releases.
 ci:
-	$(MAKE) function
 	$(MAKE) xcheck xcheck-bad
 	$(MAKE) place check check-bad final clocks clocks-bad gate gate-bad xcheck-netlist scan scan-bad handoff
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/place/placed.def --out build/signoff/early_placed
 	$(MAKE) equiv equiv-bad
 	$(MAKE) mutant-proofs
-	$(MAKE) eco-function eco-bench-bad
-	$(MAKE) eco-final eco-check eco-gate eco-scan eco-equiv-synth
+	$(MAKE) eco-bench-bad
+	$(MAKE) eco-final eco-check eco-gate eco-scan eco-equiv-synth swept-check swept-check-bad
+	$(MAKE) r12-function r12-bench-bad r12-stall-proof r12-netlist r12-netlist-bad r12-xcheck r12-layout-same r12-layout-same-bad
 
 # Whole sign-off on the design rebuilt to GDS, with the project's own checks
 # The own checks keep going past a failure, and the sign-off command runs after them all, so that one run shows
 # everything still open. The command takes about 25 minutes and must run alone.
 # SIGNOFF_ARGS passes options to it, such as --record after a change that moves the recorded figures.
-# Release 1.0 alone: make signoff-1.0
+# Release 1.0 alone: make signoff-1.0; release 1.1 alone: make signoff-1.1
 OWN_CHECKS := check gate clocks xcheck-netlist scan equiv handoff-timing
 .PHONY: signoff-1.0
 signoff-1.0: $(BUILD)/final/final.gds $(HANDOFF)/SHA256SUMS
@@ -384,10 +386,11 @@ signoff-1.0: $(BUILD)/final/final.gds $(HANDOFF)/SHA256SUMS
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/whole
 	@if [ -f $(BUILD)/own_checks.failed ]; then echo "signoff: one of $(OWN_CHECKS) failed"; exit 1; fi
 
-# Release 1.1: the release 1.0 layout, the ECO on it, the own checks on the ECO layout and the whole sign-off
+# Release 1.1 alone: the release 1.0 layout, the ECO on it, the own checks on the ECO layout and the whole sign-off
 ECO_BUILD := build/release_1_1
 ECO_OWN_CHECKS := eco-check eco-gate eco-clocks eco-xcheck eco-scan eco-equiv eco-handoff
-signoff: $(ECO_BUILD)/final/final.gds
+.PHONY: signoff-1.1
+signoff-1.1: $(ECO_BUILD)/final/final.gds
 	rm -f $(ECO_BUILD)/own_checks.failed
 	$(MAKE) -k $(ECO_OWN_CHECKS) || touch $(ECO_BUILD)/own_checks.failed
 	signoff run signoff/$(DESIGN)_1_1.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/whole_1_1
@@ -608,3 +611,118 @@ eco-bench-bad: $(ECO_SRC)/source.done $(ECO_BAD_CASES:%=tests/cases/eco/%.sed)
 eco-function: $(VIEWS)/views.done $(ECO_SRC)/source.done
 	signoff run signoff/$(DESIGN)_1_1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out build/signoff/eco_function
+
+# Release 1.2: the release 1.1 design and layout, with the testbench's gaps closed
+# The release 1.1 sources stay as eco-source builds them. The changes of 1.2 (the decision-loop assertion, the
+# reference model and the bench) are patches in release_1_2/, applied to a copy of them in build/release_1_2, where the
+# patched model writes the test cases. The assertion leaves the netlist as it is, so the layout is that of 1.1.
+R12_SRC := build/release_1_2
+R12_BUILD := build/release_1_2
+R12_PATCHES := $(sort $(wildcard release_1_2/*.patch))
+R12_STAMPS := $(R12_BUILD)/stamps
+R12_RTL := $(RTL:rtl/%=$(R12_SRC)/rtl/%)
+define r12_fingerprint
+$(R12_STAMPS)/$(1).sum: FORCE $(2)
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo "$(3)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call r12_fingerprint,source,$(R12_PATCHES) $(ECO_SRC)/source.done,))
+$(eval $(call r12_fingerprint,synth,$(R12_SRC)/source.done $(ECO_BUILD)/synth_ref/choices.txt $(SDC) $(ECO_SYNTH_SDC) $(SYNTH_SCRIPT_1_1) tools/tools.mk $(VIEWS)/views.done,LANES=$(LANES)))
+
+.PHONY: r12-source r12-synth r12-netlist r12-function r12-xcheck r12-bench-bad r12-stall-proof swept-check swept-check-bad
+r12-source: $(R12_SRC)/source.done
+$(R12_SRC)/source.done: $(R12_STAMPS)/source.sum
+	rm -rf $(R12_SRC)/rtl $(R12_SRC)/model $(R12_SRC)/tb $(R12_SRC)/tests
+	mkdir -p $(R12_SRC)/tests
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(R12_SRC)/
+	rm -rf $(R12_SRC)/model/__pycache__
+	for patch in $(R12_PATCHES); do patch -s -d $(R12_SRC) -p1 < $$patch || exit 1; done
+	python3 $(R12_SRC)/model/gen_cases.py > $(R12_SRC)/cases.log
+	cp $< $@
+
+# The release 1.2 RTL, synthesized as release 1.1 was
+r12-synth: $(R12_BUILD)/synth/synth.v
+$(R12_BUILD)/synth/synth.v: $(R12_STAMPS)/synth.sum
+	mkdir -p $(R12_BUILD)/synth $(R12_BUILD)/logs
+	SYNTH_DIR=$(R12_BUILD)/synth TOP=$(DESIGN) LANES=$(LANES) ISM_MODE=func RTL_FILES="$(R12_RTL)" \
+	    SYNTH_LIKE=$(ECO_BUILD)/synth_ref/choices.txt SDC_FILE=$(ECO_SYNTH_SDC) \
+	    SYNTH_LIBS="$(SYNTH_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
+	    $(SYNTH_RUN_1_1) > $(R12_BUILD)/logs/synth.log 2>&1 || (tail -20 $(R12_BUILD)/logs/synth.log; exit 1)
+
+# The release 1.2 layout is the release 1.1 final layout, copied, since no gate changed
+.PHONY: r12-layout
+r12-layout: $(R12_BUILD)/final/final.gds
+$(R12_BUILD)/final/final.gds: $(ECO_BUILD)/final/final.gds
+	mkdir -p $(R12_BUILD)/final
+	cp $(ECO_BUILD)/final/final.def $(R12_BUILD)/final/final.def
+	cp $(ECO_BUILD)/final/final.gds $(R12_BUILD)/final/final_part.gds
+	mv $(R12_BUILD)/final/final_part.gds $@
+
+# The release 1.2 layout must be the release 1.1 final layout, byte for byte, and the same comparison with the
+# release 1.0 final layout must fail
+.PHONY: r12-layout-same r12-layout-same-bad
+r12-layout-same: $(R12_BUILD)/final/final.gds
+	cmp $(R12_BUILD)/final/final.def $(ECO_BUILD)/final/final.def \
+	    || { echo "r12-layout-same: FAIL the release 1.2 DEF differs from the release 1.1 final DEF"; exit 1; }
+	cmp $(R12_BUILD)/final/final.gds $(ECO_BUILD)/final/final.gds \
+	    || { echo "r12-layout-same: FAIL the release 1.2 GDS differs from the release 1.1 final GDS"; exit 1; }
+	@echo "r12-layout-same: PASS the release 1.2 DEF and GDS are those of release 1.1, byte for byte"
+r12-layout-same-bad: $(R12_BUILD)/final/final.gds $(BUILD)/final/final.gds
+	if cmp -s $(R12_BUILD)/final/final.def $(BUILD)/final/final.def; then \
+	    echo "r12-layout-same-bad: the comparison passed the release 1.0 DEF"; exit 1; fi
+	@echo "r12-layout-same-bad: the comparison failed on the release 1.0 DEF, as it must"
+
+# The release 1.2 netlist must be the release 1.1 netlist, byte for byte, since only an assertion changed
+r12-netlist: $(R12_BUILD)/synth/synth.v $(ECO_BUILD)/synth/synth.v
+	cmp $(R12_BUILD)/synth/synth.v $(ECO_BUILD)/synth/synth.v \
+	    || { echo "r12-netlist: FAIL the release 1.2 RTL does not synthesize to the release 1.1 netlist"; exit 1; }
+	@echo "r12-netlist: PASS the release 1.2 netlist is the release 1.1 netlist, byte for byte ($$(wc -l < $(R12_BUILD)/synth/synth.v) lines)"
+
+# Testbench, coverage and mutants of release 1.2
+r12-function: $(VIEWS)/views.done $(R12_SRC)/source.done
+	signoff run signoff/$(DESIGN)_1_2.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out build/signoff/r12_function
+
+# Four-state reset check of the release 1.2 RTL
+r12-xcheck: $(R12_SRC)/source.done
+	mkdir -p $(R12_BUILD)
+	cat eco/rtl.patch release_1_2/rtl.patch > $(R12_BUILD)/rtl_from_1_0.patch
+	tools/xcheck.sh build/xcheck/r12_rtl $(R12_BUILD)/rtl_from_1_0.patch
+
+# The except list of the release 1.1 frozen table against the ECO stage's swept gates, and the same on a changed list
+swept-check: $(ECO_BUILD)/eco_patch/eco_patch.odb
+	python3 scripts/check_swept.py signoff/$(DESIGN)_1_1.toml $(ECO_BUILD)/eco_patch/swept.txt
+swept-check-bad: $(ECO_BUILD)/eco_patch/eco_patch.odb tests/cases/eco/swept_extra.sed
+	mkdir -p build/swept_bad
+	sed -f tests/cases/eco/swept_extra.sed $(ECO_BUILD)/eco_patch/swept.txt > build/swept_bad/swept.txt
+	if python3 scripts/check_swept.py signoff/$(DESIGN)_1_1.toml build/swept_bad/swept.txt > build/swept_bad/check.log; then \
+	    cat build/swept_bad/check.log; echo "swept-check-bad: the check passed a changed list"; exit 1; fi
+	grep "FAIL" build/swept_bad/check.log
+	@echo "swept-check-bad: the check failed on the changed list, as it must"
+
+# The netlist comparison on the release 1.0 netlist, which lacks the picture cost, must fail
+.PHONY: r12-netlist-bad
+r12-netlist-bad: $(R12_BUILD)/synth/synth.v $(BUILD)/synth/synth.v
+	if cmp -s $(R12_BUILD)/synth/synth.v $(BUILD)/synth/synth.v; then \
+	    echo "r12-netlist-bad: the comparison passed the release 1.0 netlist"; exit 1; fi
+	@echo "r12-netlist-bad: the comparison failed on the release 1.0 netlist, as it must"
+
+# Planted faults that the release 1.2 bench must catch, each with the failure it must print
+r12-bench-bad: $(R12_SRC)/source.done scripts/bench_faults.sh
+	scripts/bench_faults.sh $(R12_SRC) tests/cases/release_1_2/faults.txt build/r12_faults
+
+# Proofs that no pair is decided and no pair cost is pending in a stalled cycle, so that the stall gates of the pair
+# cost and the cost sum, and the pair cost's load condition, change no output; each with its planted fault (3 minutes)
+r12-stall-proof: $(R12_SRC)/source.done scripts/stall_proofs.sh
+	scripts/stall_proofs.sh $(R12_SRC) build/stall_proof
+
+# Release 1.2: release 1.1 rebuilt, the release 1.2 sources and netlist, the own checks on the layout and the bench,
+# and the whole sign-off of the release 1.2 configuration
+R12_OWN_CHECKS := $(ECO_OWN_CHECKS) r12-layout-same r12-layout-same-bad r12-netlist r12-netlist-bad r12-xcheck r12-bench-bad r12-stall-proof swept-check \
+	swept-check-bad
+signoff: $(R12_BUILD)/final/final.gds $(R12_BUILD)/synth/synth.v
+	rm -f $(R12_BUILD)/own_checks.failed
+	$(MAKE) -k $(R12_OWN_CHECKS) || touch $(R12_BUILD)/own_checks.failed
+	signoff run signoff/$(DESIGN)_1_2.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/whole_1_2
+	@if [ -f $(R12_BUILD)/own_checks.failed ]; then echo "signoff: one of $(R12_OWN_CHECKS) failed"; exit 1; fi
