@@ -297,3 +297,225 @@ in the specification, and the test or run that covers it. Bench runs are named b
      - minor
      - the net count of the plan is corrected
      - the ECO stage's count of touched nets
+
+Testbench audit of release 1.2
+------------------------------
+
+Before the testbench was locked, the bench, the case generator and the reference model of
+release 1.1 were read for every place where a case or a range of cycles is left out, a stream
+is held back, a check is relaxed or skipped, or a run avoids a state. Each place is a row
+below. A removed row names the run that now shows the case; a kept row names the RTL that
+makes the state unreachable or the relaxation necessary, and the run or proof that shows
+it. Runs are the release 1.2 bench's (``release_1_2/design.json``), and a planted fault or
+doctored case is a line of ``tests/cases/release_1_2/faults.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 12 48
+
+   * - id
+     - left out, held back or relaxed
+     - disposition
+     - reason, and the run or proof
+   * - BA-1
+     - a decoder reset never fell after a row's last beat had been accepted
+     - removed
+     - ``reset_dec`` falls 0 and 600 core cycles after row 5's last beat and sees both
+       outcomes (5 and 6 rows). The RTL empties the FIFO at the reset (``ism_ingest``), so a
+       row counts once parsed, which the specification now says; doctored case
+       ``reset_dec_row_assumed_parsed``
+   * - BA-2
+     - core resets 100 to 103 cycles after a pair record were left out, because
+       ``decision_loop`` looked back across the reset
+     - removed
+     - the assertion's history starts at the reset's release; ``reset_core`` resets at every
+       delay from 96 to 111 cycles; planted fault ``late_predictor`` fires the assertion
+   * - BA-3
+     - no run decided a pair while scoring stalled
+     - kept
+     - unreachable: ``score_en`` falls only after a record is written (``ism_format``), and
+       no record comes within two unstalled cycles before a decision. Proven by
+       ``make r12-stall-proof`` with both assumptions proven on ``ism_window`` and
+       ``ism_format``; ``hover`` stalls at offsets +2 and +3 of frame, field and first
+       decisions and around picture records
+   * - BA-4
+     - the reference stream was held back, so the port's early acceptance was never seen
+     - removed
+     - unheld in ``workload``, ``queue``, ``reset_dec``, ``reset_sweep`` and ``reset_core``;
+       the port monitor checks the specified three beats exactly; planted fault
+       ``ref_one_more``
+   * - BA-5
+     - the reset trigger loop went on when the asked-for handshake never happened
+     - removed
+     - the bench fails; doctored case ``reset_dec_ref_ready``
+   * - BA-6
+     - ``dec_clk`` and ``core_clk`` locked at 3:2 with one phase
+     - removed
+     - ``dec_clk`` is 1.430 ns by default, so the phase drifts; all 12 runs also passed at
+       1.416, 1.424, 1.428, 1.436 and 1.442 ns
+   * - BA-7
+     - the model cuts only the picture being received at a core reset
+     - open
+     - the model's exact-or-lost tag for earlier pictures is not written; BA-8 and BA-9 now run
+       a parsed picture behind the cut one, which the bench resends
+   * - BA-8, BA-9
+     - ``reset_core`` held ``side_`` back before and after each cut picture
+     - removed
+     - ``reset_core`` passes without the fillers
+   * - BA-10
+     - ``reset_sweep`` paced ``side_`` before each picture start
+     - removed for the core attempts
+     - kept for attempt 0 and every fourth decoder attempt: their earlier picture must be
+       parsed, not only accepted (BA-1)
+   * - BA-11
+     - the beat resumed after a reset lost its own gap
+     - removed
+     - the resumed beat waits its gap; every resumed beat of the cases has gap 0
+   * - BA-12
+     - the ``errors`` filler sweep reached 0 to 21 cycles of a 112-cycle pair
+     - removed
+     - 58 to 149 fillers
+   * - BA-13
+     - the reset-window transfer counters were only printed
+     - removed
+     - ``reset_dec`` and ``reset_sweep`` take a picture start, a configuration and a header
+       inside a window and check that they were taken there (RV-5); doctored case
+       ``window_too_wide``
+   * - BA-14
+     - run figures were only printed
+     - removed
+     - floors on spacings, drain, held-back cycles and the largest cost; doctored case
+       ``floors_lost``
+   * - BA-15
+     - the ``rec_`` hold rule was not checked during a core reset
+     - removed
+     - checked in reset, only the fall of ``rec_tvalid`` allowed; planted fault
+       ``rec_changed_in_reset``
+   * - BA-16
+     - every reset lasted 12 ``dec_clk`` cycles, released at one phase, never overlapping
+     - removed
+     - pulses of 8 to 12 cycles, swept release phases, and one overlapping pair in
+       ``reset_sweep``
+   * - BA-17
+     - the first pair of a row was never timed at the ports
+     - removed
+     - ``workload`` holds every pair record one pair time after the one before, across rows
+       and pictures; ``edges`` holds each late row's first pair to its last reference beat
+       plus one measured offset (RV-2)
+   * - BA-18
+     - ``reset_sweep`` kept ``side_`` idle after each late picture start
+     - removed
+     - ``reset_sweep`` passes with the same 14 decoder-cut pictures
+   * - BA-19
+     - the ``edges`` row sweep hard-coded 112 cycles
+     - removed
+     - the sweep uses the specified pair time
+   * - BA-20
+     - no reference stream was longer than 1 + 3WH beats
+     - removed
+     - ``errors`` sends one a row and two beats longer. A design that ends the stream on
+       ``ref_tlast`` instead gives the same records, which is listed as a weakness
+   * - BA-21
+     - the model refuses a short reference stream and a picture without a header
+     - kept
+     - the specification makes 1 + 3WH beats a contract; the RTL ignores ``ref_tlast`` while
+       receiving (``ism_refwin``), so no outcome exists to check. Reasoning only
+   * - BA-22
+     - a decoder-cut picture whose start was taken just before the fall may leave no record
+     - kept
+     - the specification allows both outcomes under 11 ``dec_clk`` cycles; ``reset_sweep``
+       gives both at every clock period run
+   * - BA-23
+     - no decoder reset between 9.5 and 16 ns after a start
+     - kept
+     - both outcomes are allowed there, and the RTL's boundary lies between 3.4 and 4.0 ns,
+       inside the swept part (simulation)
+   * - BA-24
+     - a picture cut by a core reset may have any number of pair records from its minimum
+     - kept
+     - the specification loses pictures in flight; how many records leave depends on
+       ``rec_tready`` (``ism_format``), and those that do are compared exactly
+   * - BA-25
+     - a decoder-cut picture record is checked against the pair records received
+     - kept
+     - the record is the sum over the scored rows, which the bench takes from the exactly
+       compared pair records
+   * - BA-26
+     - the port monitors start at the fourth edge of a reset
+     - kept
+     - the specification's window; the RTL needs exactly three edges (two synchroniser
+       stages), shown by property proofs on ``ism_format``, ``ism_ingest`` and ``ism_refwin``
+   * - BA-27
+     - beats that the model never sees around a cut
+     - kept
+     - they belong to a row that is never complete or a picture that is lost
+   * - BA-28
+     - the end of a run waits 400 cycles for a late extra record
+     - kept
+     - a decided record reaches ``rec_`` within 20 cycles with ``rec_tready`` high. Reasoning
+       only
+   * - BA-29 to BA-41
+     - gaps and back-pressure segments that create a state: ``reset_core``'s first reset
+       (now a pace on one picture only), ``queue``'s lagging DMA, late headers and lagging
+       decoder, ``hover``'s and ``backpressure``'s segments, ``errors``' delayed first row,
+       ``edges``' late rows
+     - kept
+     - each creates the state its case is about, as the runs' printed figures show;
+       ``reset_dec``'s random reference gap and ``queue``'s pace 20 were removed with BA-4
+
+Review of the bench for release 1.2
+-----------------------------------
+
+One more reviewer, who had no part in the bench, got only the interface specification and
+the release 1.1 bench, and looked for behaviour that the specification states and no run
+checks, or that a run checks against the model where the specification leaves it open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RV-1
+     - a core reset 100 to 103 cycles after a pair record, while the next pair is decided,
+       is left out of the sweep
+     - serious
+     - the decision-loop assertion's history starts at the reset's release (BA-2)
+     - ``reset_core`` (delays 96 to 111)
+   * - RV-2
+     - a design whose rows start 14 cycles late, or that is built with 11 lanes (144 cycles
+       a pair), passes, because the pair time is read from the RTL and checked only within
+       a row
+     - serious
+     - the specification gives 14 lanes and 112 cycles; the bench takes the pair time from
+       it, holds every ``workload`` pair record one pair time after the one before and the
+       mean within 134, and each late row of ``edges`` to its reference beat
+     - ``workload``, ``edges``; planted faults ``row_start_late``, ``lanes_11``,
+       ``odd_row_start_late``
+   * - RV-3
+     - an output buffer of 64 records, or one that idles between reads, passes
+     - serious
+     - the specification gives 126 waiting records and one record a cycle while they drain;
+       ``hover`` empties a full buffer in one run of ``rec_tready`` high
+     - ``hover``; planted faults ``output_buffer_64``, ``output_buffer_late_stall``,
+       ``output_read_idle``
+   * - RV-4
+     - a last vote kept through a core reset, rewritten on every status, or cleared by a
+       decoder reset passes unless a picture lands between its thresholds by chance
+     - serious
+     - the pictures after a core reset, a decoder reset and a status 2 picture are placed
+       between their thresholds, and the generator checks the vote through the model
+     - ``reset_core``, ``reset_dec``, ``errors``; planted faults ``vote_kept_by_core_reset``,
+       ``vote_written_on_every_status``, ``vote_cleared_by_decoder_reset``
+   * - RV-5
+     - a picture start, configuration or header taken inside a reset window is never sent,
+       so a design that keeps one passes
+     - serious
+     - the specification says such beats are always discarded; ``reset_dec`` takes a picture
+       start and a configuration, ``reset_sweep`` a header, inside the window, and the bench
+       checks that they were taken there
+     - ``reset_dec``, ``reset_sweep``; planted faults ``side_window_beat_kept``,
+       ``ref_window_header_kept``, doctored case ``window_too_wide``
