@@ -31,6 +31,12 @@ number, drops reference pictures that have no ``side_`` picture any more, and re
 ``side_`` picture whose references were skipped with status 3. After any reset you may
 therefore restart both streams at the next picture boundary without coordinating them.
 
+The block takes a header and up to two more beats before the picture that the header belongs
+to has been parsed on ``side_``, and then holds ``ref_tready`` low until it is. A decoder reset
+keeps those beats. A core reset discards them, so restart the vector DMA with the core, at the
+header of the first picture that the decoder sends after the reset, and not in the middle of
+the picture that it was sending.
+
 Clocks
 ------
 
