@@ -173,10 +173,42 @@ Planted faults and doctored cases
 
 ``make r12-bench-bad`` runs every line of ``tests/cases/release_1_2/faults.txt``: each planted
 fault of the RTL, or doctored case of the generator, must make its run fail with its own
-message. All 27 did at ``b4c47d5``. The sign-off configuration also plants
+message. All 25 did in the clean-checkout run of ``b4c47d5``. The sign-off configuration also plants
 ``late_predictor`` and ``ref_one_more`` (its ``faults`` check).
 
 Release 1.2 sign-off
 --------------------
 
-To be recorded.
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a fresh clone of commit ``b4c47d5`` took
+5,502 s and exited 0. Every own check passed, among them::
+
+    r12-layout-same: PASS the release 1.2 DEF and GDS are those of release 1.1, byte for byte
+    r12-netlist: PASS the release 1.2 netlist is the release 1.1 netlist, byte for byte (429464 lines)
+    bench_faults: PASS the bench failed on each of the 25 planted faults and doctored cases
+    STALL PROOFS PASS
+    check_swept: PASS the except list holds exactly the swept gates
+    clock_report: every target met at SS_aged
+
+and the sign-off command's verdict was::
+
+    PASS  frozen       3 of 3 items passed, 80 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 68 s
+    SIGNOFF PASS mesarthim_ism_1_2: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+with setup +12.24 ps at ``SS_aged``, hold +8.13 ps, cell area 13,587 um2 and power 173.85 mW,
+the release 1.1 figures. ``record`` was not applicable because the run wrote the release 1.2
+rows of ``signoff.csv``.
+
+The sign-off command refuses a ``[frozen]`` start that is the final layout itself. The release
+1.2 layout is the release 1.1 final layout, copied, so the table compares it with the release
+1.1 final netlist (ports, netlist and clock tree), and ``make r12-layout-same`` compares the DEF
+and GDS byte for byte.
+
+CI rehearsal
+------------
+
+``.ci/run`` in a fresh clone of ``b4c47d5``, with an empty ``HOME`` and ``THREADS=8``, printed
+``ci: all steps passed`` after 4,204 s (70 minutes). It ran beside the sign-off run above, so
+both shared the machine's 15 cores. That is past the aim of 30 minutes: the flow at full size
+builds release 1.0 and then the release 1.1 ECO, which takes most of the time.

@@ -27,3 +27,17 @@ mesarthim_ism_1_1,setup_slack_ns,0.012237
 mesarthim_ism_1_1,synth_cells,62360
 mesarthim_ism_1_1,timed_endpoints,58050
 mesarthim_ism_1_1,wire_length_um,852082
+mesarthim_ism_1_2,bench_pair_cycles,112
+mesarthim_ism_1_2,cell_area_um2,13587.2
+mesarthim_ism_1_2,core_area_um2,51760.2
+mesarthim_ism_1_2,die_area_um2,52970.9
+mesarthim_ism_1_2,excepted_endpoints,556
+mesarthim_ism_1_2,exceptions,13
+mesarthim_ism_1_2,hold_slack_ns,0.008132
+mesarthim_ism_1_2,max_delays_ns,0.952
+mesarthim_ism_1_2,period_ns,0.952
+mesarthim_ism_1_2,power_mw,173.85
+mesarthim_ism_1_2,setup_slack_ns,0.012237
+mesarthim_ism_1_2,synth_cells,62360
+mesarthim_ism_1_2,timed_endpoints,58050
+mesarthim_ism_1_2,wire_length_um,852082
