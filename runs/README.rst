@@ -390,3 +390,33 @@ The records beside this file give the paths, the diagnosis and what followed.
      - 0
      - 13,587
      - ``eco.rst``
+   * - release 1.2 ``make signoff`` in a fresh clone, recorded (SIGNOFF PASS 30, every own check passes)
+     - ``b4c47d5``
+     - sign-off, release 1.1 layout
+     - +12.2 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 
+     - 0
+     - 13,587
+     - ``release_1_2.rst``
+   * - release 1.2 CI rehearsal (``.ci/run``, 4,204 s)
+     - ``b4c47d5``
+     - ECO, GDS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - ``release_1_2.rst``
+   * - release 1.2 release run (``signoff run --release``, SIGNOFF PASS 31), tagged ``release-1.2``
+     - ``78d9cfa``
+     - sign-off
+     - +12.2 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 
+     - 0
+     - 13,587
+     - ``release_1_2.rst``

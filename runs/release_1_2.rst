@@ -205,6 +205,17 @@ The sign-off command refuses a ``[frozen]`` start that is the final layout itsel
 1.1 final netlist (ports, netlist and clock tree), and ``make r12-layout-same`` compares the DEF
 and GDS byte for byte.
 
+Release run
+-----------
+
+``signoff run signoff/mesarthim_ism_1_2.toml --release`` at commit ``78d9cfa``, in the same
+clone after the record commit (1,315 s), gave::
+
+    SIGNOFF PASS mesarthim_ism_1_2: 31 passed; not applicable: antenna, rebuilt, levels
+
+with ``lock``, ``record``, ``frozen``, ``goals`` and ``faults`` among the 31. Commit ``78d9cfa`` is
+tagged ``release-1.2``; the commits after it change only records.
+
 CI rehearsal
 ------------
 
