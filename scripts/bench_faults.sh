@@ -9,6 +9,7 @@
 
 set -uo pipefail
 src=$(realpath "$1")
+release=$(basename "$src")
 list=$(realpath "$2")
 out=$3
 cases=$(dirname "$list")
@@ -67,7 +68,7 @@ while read -r kind name test pattern; do
       echo "bench_faults: building the bench on the unchanged RTL"
       build_bench "$src/rtl" "$out/good" || { echo "bench_faults: FAIL the bench did not build"; exit 1; }
     fi
-    mkdir -p "$work/rtl" "$work/build/release_1_2"
+    mkdir -p "$work/rtl" "$work/build/$release"
     cp -r "$src/model" "$work/model"
     rm -rf "$work/model/__pycache__"
     cp "$src/rtl/mesarthim_ism.sv" "$work/rtl/"
@@ -77,7 +78,7 @@ while read -r kind name test pattern; do
     fi
     (cd "$work" && python3 model/gen_cases.py "$test" > cases.log 2>&1) \
       || { echo "bench_faults: FAIL $name: the doctored generator failed"; tail -3 "$work/cases.log"; status=1; continue; }
-    ln -sfn ../../tests "$work/build/release_1_2/tests"
+    ln -sfn ../../tests "$work/build/$release/tests"
     (cd "$work" && timeout 300 "$out/good/Vism_tb" +test="$test" +period_ns=0.952 > "$test.log" 2>&1)
     judge "$name" "$test" "$pattern" "$work/$test.log" $? || status=1
   else
