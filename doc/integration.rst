@@ -59,8 +59,8 @@ Resets
 ``core_rst_n`` (south edge) and ``dec_rst_n`` (west edge) are active low and may fall at any
 time, also in the middle of a cycle while a transfer is offered. Each pin enters both clock
 domains through a two-flop synchroniser, so assertion and release both take effect on a clock
-edge, and the handshake outputs change only on their own clock. A pulse must last at least
-eight ``dec_clk`` cycles with both clocks running, and so must the power-up reset.
+edge, and the handshake outputs change only on their own clock. A reset pulse, power-up reset
+included, must last at least eight cycles of the slower clock, with both clocks running.
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +343,7 @@ If you time the chip on the same long-life set-up, take these pieces from the bl
   way, times 1.07 late at ``SS_aged``).
 * The ``core_clk`` trunk, from the pin to the last branch buffers above the leaf clusters, runs
   on M6 and M7 only under a non-default rule of double spacing at the normal width
-  (``flow/settings.tcl``, built by ``flow/cts.tcl``). Other clock nets use M4 to M7.
+  (``flow/settings.tcl``, built by ``flow/cts.tcl``). Other clock nets route on M2 to M7.
 
 ``make clocks`` runs ``scripts/clock_report.tcl`` at each corner on the final database. It gives
 the insertion delay and skew over every ``core_clk`` sink, the 31 SRAM clock pins included, the

@@ -10,7 +10,8 @@ arithmetic exactly enough that the reference model (``model/ism_model.py``) and 
 testbench can be written from it alone.
 
 All numbers are decimal unless written as hexadecimal (``0x``). Bit ranges are ``[high:low]``
-within a beat. Vectors are in half-pel units.
+within a beat. Vectors are in half-pel units. Bits that a table does not list are ignored, in
+every ``side_`` packet and in the header beat.
 
 Ports
 -----
@@ -71,6 +72,8 @@ Ports
      - out
      - 
      - chain outputs; their value in functional mode is not specified
+
+Both clocks run continuously; neither may stop.
 
 A transfer happens on a rising edge of the port's clock at which ``tvalid`` and ``tready`` are
 both high. Every stream follows the AXI4-Stream rules: a master holds ``tdata`` and ``tlast``
@@ -145,7 +148,7 @@ framing, because the type field alone finds every packet start.
      - H, pair rows
 
 The picture number counts pictures of the whole stream, modulo 65,536, and the vector DMA
-uses the same number (see ``ref_``). Other bits are ignored.
+uses the same number (see ``ref_``).
 
 .. list-table:: Macroblock, first beat
    :header-rows: 1
@@ -274,8 +277,11 @@ beats are never lost or matched to another picture, and a decoder reset leaves t
 waiting. A core reset discards them with the rest of the reference store, so a header that
 was taken before ``core_rst_n`` fell and not yet compared is lost. After a core reset, the
 vector DMA starts again with the header of the first picture whose start the decoder sends
-after the reset. The channel field is carried for tracing and is not compared. Once a matched picture has been
-scored, or cut short, the rest of its reference beats are dropped.
+after the reset. The same limit holds while a header that proved newer waits for the next
+side picture. The channel field is carried for tracing and is not compared. Once a matched
+picture has been scored, or cut short, the rest of its reference beats are dropped. A
+picture with W or H out of range is matched like any other; its beats are dropped, and its
+record carries status 4 whatever the comparison gives.
 
 Records (``rec_``)
 ------------------
@@ -374,11 +380,15 @@ pair records are the same in both releases.
    * - 4
      - not scored: W or H out of range
 
+Status 3 takes precedence over 1 and 2: a picture cut short whose header proves newer has
+status 3 and no pair records.
+
 Records leave in order. A picture's pair records come in pair order, and its picture record
 follows its last pair record. A picture that is cut short has pair records for its
-complete rows only. A row is complete when the parser has taken both macroblocks of its last
-pair out of the dual-clock FIFO, so a beat that was accepted on ``side_`` but is still in the
-FIFO does not count. Status 3 and 4 pictures have no pair records.
+complete rows only. A row is complete when the parser has written its last macroblock into
+the window store. Once its beats are in the FIFO, the parser takes 14 core cycles for
+macroblock 0 and 21 for macroblock 1 of a pair, and a row is complete 21 core cycles after
+its last beat left the FIFO. Status 3 and 4 pictures have no pair records.
 
 Function
 --------
@@ -405,7 +415,8 @@ The following functions are exact:
 
 For a macroblock and direction s, let ``v0 = vec[s]`` and ``v1 = vec[2+s]`` with field
 selects ``fs[s]`` and ``fs[2+s]``. An intra macroblock, or one without motion in direction
-s, gives zero vectors for s in every rule below.
+s, gives the zero vector for every plane and area of s that it sets; no parity offset is
+added.
 
 Frame picture, macroblock m gives area m of every plane:
 
@@ -540,9 +551,10 @@ Flow control and ordering
 Scoring runs one pair row behind the ingest: row r of a picture is scored once row r has
 been completely received on ``side_`` (or the picture has ended) and its reference row has
 been completely received on ``ref_``. The window store keeps three pair-row banks and the
-reference store two. Banks are handed out to rows in stream order across pictures, so
-``side_`` and ``ref_`` stall (``tready`` low) when they run more than one row ahead of
-scoring. The picture queue holds at most three parsed pictures whose scoring has not ended.
+reference store two. Banks are handed out to rows in stream order across pictures. Each
+input stalls when its next row finds no free bank. A window bank is freed once the last pair
+that reads it has been scored, and a reference bank once the next row is planned, so an
+input can run up to two rows ahead of the pair being scored. The picture queue holds at most three parsed pictures whose scoring has not ended.
 
 When ``rec_tready`` stays low, records collect in the output buffer until 126 wait, the
 one shown on ``rec_`` included. Scoring then stalls and, behind it, both input streams.
@@ -559,9 +571,11 @@ later, or at once when scoring is idle, and take 13 core cycles. The reference v
 fetched and scaled even while scoring stalls.
 
 The pairs of one row therefore start exactly ``16 * ceil(96 / LANES)`` scoring cycles apart,
-and so does the first pair of the picture's next row when that row was ready in time. The
-first pair of a picture whose first row was ready in time also starts that many cycles
-after the last pair of the picture before it. A
+and so does the first pair of the picture's next row when that row was ready at least 14
+scoring cycles before the pair before it ended. A row is ready once it is complete (see
+Records) and its last reference beat has been stored, 5 core cycles after that beat was
+accepted on ``ref_``. The first pair of a picture whose first row was ready that early also
+starts that many cycles after the last pair of the picture before it. A
 first pair whose row becomes ready later starts 14 scoring cycles after its row, or sooner
 if scoring stalls in between.
 
@@ -623,8 +637,10 @@ Resets
 
 Both reset pins are active low and may fall at any time, also in the middle of a cycle while
 a transfer is offered. Each is synchronised into both clock domains by two flip-flop stages,
-so assertion and release both take effect on a clock edge. A reset pulse must last at least
-eight ``dec_clk`` cycles with both clocks running, and so must power-up reset.
+so assertion and release both take effect on a clock edge. A reset pulse, power-up reset
+included, must last at least eight cycles of the slower clock, with both clocks running.
+Edge counts assume that the pin's change meets the first edge's setup and hold times;
+otherwise allow one edge more.
 
 Handshake outputs change only on their own port clock. After either pin falls, no transfer
 takes place on ``side_`` at or after the fourth rising ``dec_clk`` edge, and after
@@ -634,16 +650,20 @@ behind the port is reset one cycle after its handshake output falls, and never e
 
 A picture counts as being received once its picture start has been parsed. A picture start
 accepted at least 11 ``dec_clk`` cycles before ``dec_rst_n`` falls, with nothing ahead of it
-in the FIFO, has been parsed, so its picture is cut short with status 1. One accepted less
+in the FIFO, has been parsed, so its picture is cut short with status 1, also when it waits for room in
+the picture queue: its picture record then follows those of the pictures ahead of it. A
+configuration packet that has been parsed is written even if ``dec_rst_n`` falls while it
+waits for the context memory. One accepted less
 than 11 ``dec_clk`` cycles before the fall may be discarded with the FIFO, and its picture
 then leaves no record. A picture start or configuration packet accepted after either pin
 falls, and a reference header accepted after ``core_rst_n`` falls, is always discarded.
 
 ``dec_rst_n`` alone
-  empties the FIFO and resets the parser. The picture being received is cut short with
+  empties the FIFO and resets the parser, which keeps only a picture start or configuration
+  packet that it has parsed and that waits (see above). The picture being received is cut short with
   status 1: its complete rows are scored and recorded, and its partial row is discarded.
-  Pictures that were completely received, that is, whose last beat the parser has taken
-  from the FIFO, are scored normally. Beats still in the FIFO are lost, however long ago
+  Pictures that were completely received, that is, whose last row the parser has written
+  into the window store, are scored normally. Beats still in the FIFO are lost, however long ago
   they were accepted. While the parser waits for a window bank, because scoring is a row
   behind or stalls under ``rec_`` back-pressure, accepted beats can stay in the FIFO for any
   number of cycles. Contexts, the reference
@@ -655,7 +675,7 @@ falls, and a reference header accepted after ``core_rst_n`` falls, is always dis
   lost without picture records. The FIFO is emptied.
 
 After either reset
-  ``side_tready`` rises once both domains are out of reset. The parser first discards
+  ``side_tready`` rises within four ``dec_clk`` cycles after the later of the two releases. The parser first discards
   continuation beats (the rest of an interrupted packet), then accepts configuration
   packets as usual, and drops macroblock packets until the next picture start. After a core
   reset the reference store discards beats until one that carries the header code.

@@ -122,7 +122,7 @@ Long-life set-up and corners
      - checks
    * - ``SS_aged``
      - the kit's SS Liberty of every flavour used, with every cell delay 7% longer, written
-       by ``scripts/derive_views.py`` (``make views``)
+       by ``scripts/derive_views.tcl`` (``make views``)
      - setup
    * - ``SS``
      - kit SS, unaged
