@@ -29,6 +29,8 @@ all: place
 # A stage reruns when the content of its inputs changes, not their dates: each fingerprint is rewritten only when
 # the checksums of its inputs, and of the settings given on the command line, differ from the last run's.
 STAMPS := $(BUILD)/stamps
+# Script of the timing models; release 1.3 writes its models with its own
+HANDOFF_SCRIPT ?= flow/handoff.tcl
 define fingerprint
 $(STAMPS)/$(1).sum: FORCE $(2)
 	@mkdir -p $$(@D)
@@ -45,7 +47,7 @@ $(eval $(call fingerprint,cts,$(BUILD)/place/placed.odb flow/cts.tcl flow/scan_r
 $(eval $(call fingerprint,route,$(BUILD)/cts/cts.odb flow/route.tcl flow/extract.tcl $(LAYOUT),))
 $(eval $(call fingerprint,eco,$(BUILD)/route/route.odb flow/eco.tcl flow/extract.tcl $(LAYOUT),))
 $(eval $(call fingerprint,final,$(BUILD)/eco/eco.odb flow/final.tcl flow/extract.tcl scripts/gds_merge.py $(LAYOUT),))
-$(eval $(call fingerprint,handoff,$(BUILD)/final/final.gds flow/handoff.tcl scripts/check_handoff_lef.tcl \
+$(eval $(call fingerprint,handoff,$(BUILD)/final/final.gds $(sort flow/handoff.tcl $(HANDOFF_SCRIPT)) scripts/check_handoff_lef.tcl \
 	scripts/check_handoff_lib.tcl $(LAYOUT),))
 
 # Long-life views
@@ -236,7 +238,7 @@ $(HANDOFF)/SHA256SUMS: $(STAMPS)/handoff.sum
 	@for corner in $(HANDOFF_CORNERS); do \
 	    log=$(BUILD)/logs/handoff_$$corner.log; \
 	    HANDOFF_STEP=model HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) \
-	        $(PNR_RUN) flow/handoff.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	        $(PNR_RUN) $(HANDOFF_SCRIPT) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	    grep "^handoff:" $$log; \
 	done
 	@for mode in $(HANDOFF_MODES); do \
@@ -361,8 +363,10 @@ function: $(VIEWS)/views.done
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
 # What CI runs on every landing
-# The testbench, coverage and mutants run for the release under work, 1.2; those of 1.0 and 1.1 are the 'function'
-# and 'eco-function' targets, which passed at their releases.
+# The testbench, coverage and mutants run for the release under work, 1.3; those of 1.0 to 1.2 are the 'function',
+# 'eco-function' and 'r12-function' targets, which passed at their releases, and the release 1.2 comparisons with
+# release 1.1 run at tag release-1.2. The flow runs through the release 1.3 layout, with both equivalence proofs of
+# each ECO layout.
 ci:
 	$(MAKE) xcheck xcheck-bad
 	$(MAKE) place check check-bad final clocks clocks-bad gate gate-bad xcheck-netlist scan scan-bad handoff
@@ -370,14 +374,15 @@ ci:
 	$(MAKE) equiv equiv-bad
 	$(MAKE) mutant-proofs
 	$(MAKE) eco-bench-bad
-	$(MAKE) eco-final eco-check eco-gate eco-scan eco-equiv-synth swept-check swept-check-bad
-	$(MAKE) r12-function r12-bench-bad r12-stall-proof r12-netlist r12-netlist-bad r12-xcheck r12-layout-same r12-layout-same-bad
+	$(MAKE) eco-final eco-check eco-gate eco-scan eco-equiv swept-check swept-check-bad
+	$(MAKE) r13-final r13-check r13-gate r13-scan r13-equiv r13-xcheck r13-swept-check r13-swept-check-bad
+	$(MAKE) r13-function r13-bench-bad r13-stall-proof
 
 # Whole sign-off on the design rebuilt to GDS, with the project's own checks
 # The own checks keep going past a failure, and the sign-off command runs after them all, so that one run shows
 # everything still open. The command takes about 25 minutes and must run alone.
 # SIGNOFF_ARGS passes options to it, such as --record after a change that moves the recorded figures.
-# Release 1.0 alone: make signoff-1.0; release 1.1 alone: make signoff-1.1
+# Release 1.0 alone: make signoff-1.0; release 1.1 alone: make signoff-1.1; release 1.2 alone: make signoff-1.2
 OWN_CHECKS := check gate clocks xcheck-netlist scan equiv handoff-timing
 .PHONY: signoff-1.0
 signoff-1.0: $(BUILD)/final/final.gds $(HANDOFF)/SHA256SUMS
@@ -717,12 +722,218 @@ r12-bench-bad: $(R12_SRC)/source.done scripts/bench_faults.sh
 r12-stall-proof: $(R12_SRC)/source.done scripts/stall_proofs.sh
 	scripts/stall_proofs.sh $(R12_SRC) build/stall_proof
 
-# Release 1.2: release 1.1 rebuilt, the release 1.2 sources and netlist, the own checks on the layout and the bench,
-# and the whole sign-off of the release 1.2 configuration
+# Release 1.2 alone (make signoff-1.2): release 1.1 rebuilt, the release 1.2 sources and netlist, the own checks on the
+# layout and the bench, and the whole sign-off of the release 1.2 configuration
 R12_OWN_CHECKS := $(ECO_OWN_CHECKS) r12-layout-same r12-layout-same-bad r12-netlist r12-netlist-bad r12-xcheck r12-bench-bad r12-stall-proof swept-check \
 	swept-check-bad
-signoff: $(R12_BUILD)/final/final.gds $(R12_BUILD)/synth/synth.v
+.PHONY: signoff-1.2
+signoff-1.2: $(R12_BUILD)/final/final.gds $(R12_BUILD)/synth/synth.v
 	rm -f $(R12_BUILD)/own_checks.failed
 	$(MAKE) -k $(R12_OWN_CHECKS) || touch $(R12_BUILD)/own_checks.failed
 	signoff run signoff/$(DESIGN)_1_2.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/whole_1_2
 	@if [ -f $(R12_BUILD)/own_checks.failed ]; then echo "signoff: one of $(R12_OWN_CHECKS) failed"; exit 1; fi
+
+# Release 1.3: the reference store's row commit and the parser's waiting packets mended, the aged corner's early side
+# and scan_en in shift timed, as an ECO on the release 1.2 layout
+# Releases 1.0 to 1.2 build as they did. The RTL, model and bench changes of 1.3 are patches in release_1_3/, applied
+# to a copy of the release 1.2 sources in build/release_1_3. The ECO starts from the release 1.2 layout, which is the
+# release 1.1 final layout. Threshold swaps first restore the setup margin that the start layout lost once the aged
+# corner's early side took the kit's SS delays, and the ECO's stages time that corner the same way.
+R13 := build/release_1_3
+R13_PATCHES := $(sort $(wildcard release_1_3/*.patch))
+R13_STAMPS := $(R13)/r13_stamps
+R13_RTL := $(RTL:rtl/%=$(R13)/rtl/%)
+R13_SDC := constraints/$(DESIGN)_1_3.sdc
+R13_START := $(R13)/swap/swap
+R13_CHAINS := tests/cases/scan/chains_1_3.txt
+R13_ROUTE_FILES := $(ECO_ROUTE_FILES) flow/views_1_3.tcl
+define r13_fingerprint
+$(R13_STAMPS)/$(1).sum: FORCE $(2)
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo "$(3)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call r13_fingerprint,source,$(R13_PATCHES) $(R12_SRC)/source.done,))
+$(eval $(call r13_fingerprint,synth,$(R13)/source.done $(ECO_BUILD)/synth_ref/choices.txt $(SDC) $(ECO_SYNTH_SDC) $(SYNTH_SCRIPT_1_1) tools/tools.mk $(VIEWS)/views.done,LANES=$(LANES)))
+$(eval $(call r13_fingerprint,swap,$(ECO_BUILD)/final/final.gds flow/swap_1_3.tcl flow/views_1_3.tcl $(LAYOUT) $(R13_SDC),))
+$(eval $(call r13_fingerprint,patch,$(R13_START).odb $(ECO_BUILD)/synth/synth.v $(R13)/synth/synth.v \
+	scripts/eco_cones.py flow/eco_patch_1_3.tcl $(R13_CHAINS) flow/extract.tcl $(R13_ROUTE_FILES) $(LAYOUT) $(R13_SDC),))
+$(eval $(call r13_fingerprint,timing,$(R13)/eco_patch/eco_patch.odb flow/eco_timing_1_3.tcl flow/eco_clear.tcl flow/extract.tcl \
+	$(R13_ROUTE_FILES) $(LAYOUT) $(R13_SDC),))
+$(eval $(call r13_fingerprint,final,$(R13)/eco/eco.odb flow/final.tcl flow/extract.tcl scripts/gds_merge.py $(LAYOUT) $(R13_SDC),))
+
+.PHONY: r13-source r13-synth r13-swap r13-patch r13-timing r13-final
+r13-source: $(R13)/source.done
+$(R13)/source.done: $(R13_STAMPS)/source.sum
+	rm -rf $(R13)/rtl $(R13)/model $(R13)/tb $(R13)/tests
+	mkdir -p $(R13)/tests
+	cp -r $(R12_SRC)/rtl $(R12_SRC)/model $(R12_SRC)/tb $(R13)/
+	rm -rf $(R13)/model/__pycache__
+	for patch in $(R13_PATCHES); do patch -s -d $(R13) -p1 < $$patch || exit 1; done
+	python3 $(R13)/model/gen_cases.py > $(R13)/cases.log
+	cp $< $@
+
+# The release 1.3 RTL, synthesized as release 1.1 was
+r13-synth: $(R13)/synth/synth.v
+$(R13)/synth/synth.v: $(R13_STAMPS)/synth.sum
+	mkdir -p $(R13)/synth $(R13)/logs
+	SYNTH_DIR=$(R13)/synth TOP=$(DESIGN) LANES=$(LANES) ISM_MODE=func RTL_FILES="$(R13_RTL)" \
+	    SYNTH_LIKE=$(ECO_BUILD)/synth_ref/choices.txt SDC_FILE=$(ECO_SYNTH_SDC) \
+	    SYNTH_LIBS="$(SYNTH_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
+	    $(SYNTH_RUN_1_1) > $(R13)/logs/synth.log 2>&1 || (tail -20 $(R13)/logs/synth.log; exit 1)
+	grep "FLOW-063" $(R13)/logs/synth.log
+	tclsh scripts/cell_counts.tcl $@ | tee $(R13)/synth/cells_by_unit.txt
+
+# Threshold swaps on the release 1.2 layout's paths that miss the setup aim, with every cell in place and every wire
+# kept, since each flavour of a cell has the same footprint and pins
+# The ECO's timing rounds hold every start cell, so these paths are mended before them.
+r13-swap: $(R13_START).odb
+$(R13_START).odb: $(R13_STAMPS)/swap.sum
+	mkdir -p $(R13)/logs
+	SWAP_IN=$(ECO_BUILD)/final/final SDC_FILE=$(R13_SDC) BUILD_DIR=$(R13) $(PNR_RUN) flow/swap_1_3.tcl \
+	    > $(R13)/logs/swap.log 2>&1 || (tail -20 $(R13)/logs/swap.log; exit 1)
+	grep "^swap:" $(R13)/logs/swap.log
+	cat $(R13)/swap/summary.rpt
+
+# Changed cones copied into the swapped release 1.2 layout, placed, stitched and routed
+r13-patch: $(R13)/eco_patch/eco_patch.odb
+$(R13)/eco_patch/eco_patch.odb: $(R13_STAMPS)/patch.sum
+	rm -rf $(R13)/eco_patch
+	mkdir -p $(R13)/eco_patch $(R13)/logs
+	python3 scripts/eco_cones.py $(ECO_BUILD)/synth/synth.v $(R13)/synth/synth.v --liberty $(VIEWS) \
+	    --layout-def $(R13_START).def --tcl $(R13)/eco_patch/edits.tcl --prefix eco13_ > $(R13)/logs/eco_cones.log \
+	    || (tail -20 $(R13)/logs/eco_cones.log; exit 1)
+	grep -v "^eco_cones: changed" $(R13)/logs/eco_cones.log
+	ECO_START_DB=$(R13_START).odb ECO_CHAINS=$(R13_CHAINS) BUILD_DIR=$(R13) SDC_FILE=$(R13_SDC) $(PNR_RUN) flow/eco_patch_1_3.tcl \
+	    > $(R13)/logs/eco_patch.log 2>&1 || (tail -20 $(R13)/logs/eco_patch.log; exit 1)
+	grep -E "^(eco_patch|scan_stitch):" $(R13)/logs/eco_patch.log
+	@$(call eco_route,$(R13)/eco_patch/eco_patch_placed.def,$(R13)/eco_patch/eco_patch,$(R13)/eco_patch/summary.rpt)
+	cat $(R13)/eco_patch/summary.rpt
+	EXTRACT_DEF=$(R13)/eco_patch/eco_patch.def $(EXTRACT) > $(R13)/logs/eco_patch_extract.log 2>&1 \
+	    || (tail -20 $(R13)/logs/eco_patch_extract.log; exit 1)
+	grep "^extract:" $(R13)/logs/eco_patch_extract.log
+
+# Timing rounds on the patched layout, with the clearance of the clock trunk, as for release 1.1
+r13-timing: $(R13)/eco/eco.odb
+$(R13)/eco/eco.odb: $(R13_STAMPS)/timing.sum
+	rm -rf $(R13)/eco
+	mkdir -p $(R13)/eco
+	ECO_CLEAR_LIST_ONLY=1 ECO_CLEAR_IN=$(R13_START) ECO_CLEAR_OUT=$(R13)/eco/start \
+	    $(PNR_RUN) flow/eco_clear.tcl > $(R13)/logs/eco_clear_start.log 2>&1 || (tail -20 $(R13)/logs/eco_clear_start.log; exit 1)
+	grep -E "^eco_clear:" $(R13)/logs/eco_clear_start.log
+	@export SDC_FILE=$(R13_SDC); last=$(R13)/eco_patch/eco_patch; cleared=0; export ECO_ROUTE_KEEP_RULES=0; \
+	for round in $(ECO_TIMING_ROUNDS); do \
+	    export ECO_ROUTE_FREE_TRACKS=2; \
+	    log=$(R13)/logs/eco_timing_$$round.log; \
+	    ECO_ROUND=$$round BUILD_DIR=$(R13) $(PNR_RUN) flow/eco_timing_1_3.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    grep -E "^eco_timing:" $$log; \
+	    if grep -q "^eco_timing: round $$round clean" $$log || grep -q "^eco_timing: round $$round, 0 new or changed cells" $$log \
+	            || [ $$cleared -eq 0 -a $$round -eq $(ECO_CLEAR_ROUND) ]; then \
+	        if [ $$cleared -eq 1 ]; then break; fi; \
+	        echo "eco_timing: round $$round, clearance of the trunk in place of the round's edits"; \
+	        clear_log=$(R13)/logs/eco_clear_$$round.log; \
+	        ECO_CLEAR_IN=$$last ECO_CLEAR_OUT=$(R13)/eco/eco_$$round ECO_CLEAR_SUMMARY=$(R13)/eco/summary.rpt \
+	        ECO_CLEAR_KEEP=$(R13)/eco/start.clear.txt \
+	            $(PNR_RUN) flow/eco_clear.tcl > $$clear_log 2>&1 || { tail -20 $$clear_log; exit 1; }; \
+	        grep -E "^eco_clear:" $$clear_log; \
+	        cleared=1; export ECO_ROUTE_KEEP_RULES=1 ECO_ROUTE_FREE_TRACKS=1; \
+	        if grep -q "^eco_clear: 0 nets closer" $$clear_log; then break; fi; \
+	    elif [ $$round -eq $(lastword $(ECO_TIMING_ROUNDS)) ]; then \
+	        echo "eco_timing: the last round was not timed again, the final timing judges it"; \
+	    fi; \
+	    last=$(R13)/eco/eco_$$round; \
+	    $(call eco_route,$${last}_placed.def,$$last,$(R13)/eco/summary.rpt); \
+	    EXTRACT_DEF=$$last.def $(EXTRACT) > $(R13)/logs/eco_timing_extract_$$round.log 2>&1 \
+	        || { tail -20 $(R13)/logs/eco_timing_extract_$$round.log; exit 1; }; \
+	done; \
+	if [ $$cleared -eq 0 ]; then echo "eco_timing: no round was clean or left the layout as it was, so the trunk was not cleared"; exit 1; fi; \
+	echo "eco_timing: keeping $$last.odb"; cp $$last.odb $@
+	cat $(R13)/eco/summary.rpt
+
+# Fill, final views and GDS of the release 1.3 layout, with the release 1.0 final stage
+r13-final: $(R13)/final/final.gds
+$(R13)/final/final.gds: $(R13_STAMPS)/final.sum
+	BUILD_DIR=$(R13) SDC_FILE=$(R13_SDC) $(PNR_RUN) flow/final.tcl > $(R13)/logs/final.log 2>&1 || (tail -20 $(R13)/logs/final.log; exit 1)
+	klayout -zz -rd design=$(DESIGN) -rd def_file=$(R13)/final/final.def -rd lef_files="$(KIT_LEFS)" \
+	    -rd gds_files="$(KIT_GDS)" -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd allow_empty='fakeram.*' \
+	    -rd out_file=$(R13)/final/final_part.gds -r scripts/gds_merge.py > $(R13)/logs/gds.log 2>&1 || (tail -20 $(R13)/logs/gds.log; exit 1)
+	mv $(R13)/final/final_part.gds $@
+	grep "^gds_merge: wrote" $(R13)/logs/gds.log
+	EXTRACT_DEF=$(R13)/final/final.def $(EXTRACT) > $(R13)/logs/final_extract.log 2>&1 || (tail -20 $(R13)/logs/final_extract.log; exit 1)
+	grep "^extract:" $(R13)/logs/final_extract.log
+
+# The project's own checks on the release 1.3 layout
+# The release 1.0 targets run on the release 1.3 build folder and constraints, with its final GDS taken as built.
+R13_MAKE = $(MAKE) -o $(R13)/final/final.gds BUILD=$(R13) SDC=$(R13_SDC) HANDOFF_SCRIPT=flow/handoff_1_3.tcl
+.PHONY: r13-check r13-gate r13-clocks r13-xcheck r13-scan r13-handoff r13-equiv r13-equiv-synth r13-equiv-layout \
+	r13-function r13-bench-bad r13-stall-proof r13-swept-check r13-swept-check-bad
+r13-check: $(R13)/final/final.gds scripts/check_floorplan.tcl
+	CHECK_DEF=$(R13)/final/final.def START_DEF=$(BUILD)/floorplan/floorplan.def \
+	    openroad -exit -no_splash scripts/check_floorplan.tcl > $(R13)/logs/check_floorplan.log 2>&1; \
+	    status=$$?; grep "^check_floorplan:" $(R13)/logs/check_floorplan.log; exit $$status
+r13-gate: $(R13)/final/final.gds
+	[ $(R13)/final/timing/done -nt $(R13)/final/final.gds ] || rm -rf $(R13)/final/timing
+	$(R13_MAKE) timing
+	python3 scripts/stage_gate.py --stage eco_patch --report $(R13)/eco_patch/summary.rpt --figures drc
+	python3 scripts/stage_gate.py --stage eco --report $(R13)/eco/summary.rpt --figures drc
+	python3 scripts/stage_gate.py --stage eco_final --report $(R13)/final/summary.rpt --figures unrouted
+	@status=0; for run in $(TIMING_RUNS); do \
+	    python3 scripts/stage_gate.py --stage eco_final --report $(R13)/final/timing/summary_$$run.rpt \
+	    --figures setup_wns hold_wns limits || status=1; \
+	done; exit $$status
+r13-clocks: $(R13)/final/final.gds
+	$(R13_MAKE) clocks
+r13-xcheck: $(R13)/final/final.gds
+	mkdir -p $(R13)
+	cat eco/rtl.patch release_1_2/rtl.patch release_1_3/rtl.patch > $(R13)/rtl_from_1_0.patch
+	tools/xcheck.sh build/xcheck/r13_rtl $(R13)/rtl_from_1_0.patch
+	tools/xcheck.sh build/xcheck/r13_netlist --netlist $(R13)/final/final.v
+r13-scan: $(R13)/final/final.gds
+	tools/scanshift.sh $(R13)/final/final.v build/scan/r13 $(R13_CHAINS)
+r13-handoff: $(R13)/final/final.gds
+	$(R13_MAKE) handoff handoff-timing
+
+# Equivalence of the release 1.3 layout with its RTL, in two proofs
+# The release 1.3 RTL's netlist is proven equal to the RTL, and the layout's final netlist to that netlist.
+r13-equiv: r13-equiv-synth r13-equiv-layout
+r13-equiv-synth: $(R13)/synth/synth.v
+	LANES=$(LANES) RTL_FILES="$(R13_RTL)" SYNTH_LIBS="$(SYNTH_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
+	    tools/equiv.sh $(R13)/synth/synth.v build/equiv/r13_synth
+r13-equiv-layout: $(R13)/final/final.gds
+	tools/equiv_layout.sh $(R13)/synth/synth.v $(R13)/final/final.odb build/equiv/r13_final
+
+# Testbench, coverage and mutants of release 1.3
+r13-function: $(VIEWS)/views.done $(R13)/source.done
+	signoff run signoff/$(DESIGN)_1_3.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out build/signoff/r13_function
+
+# Planted faults that the release 1.3 bench must catch: those of release 1.2, and the release 1.2 behaviour of the
+# two mended units
+r13-bench-bad: $(R13)/source.done scripts/bench_faults.sh
+	scripts/bench_faults.sh $(R13) tests/cases/release_1_2/faults.txt build/r13_faults_1_2
+	scripts/bench_faults.sh $(R13) tests/cases/release_1_3/faults.txt build/r13_faults
+
+# The stall proofs of release 1.2 on the release 1.3 sources
+r13-stall-proof: $(R13)/source.done scripts/stall_proofs.sh
+	scripts/stall_proofs.sh $(R13) build/stall_proof_13
+
+# The except list of the release 1.3 frozen table against the ECO stage's swept gates, and the same on a changed list
+r13-swept-check: $(R13)/eco_patch/eco_patch.odb
+	python3 scripts/check_swept.py signoff/$(DESIGN)_1_3.toml $(R13)/eco_patch/swept.txt
+r13-swept-check-bad: $(R13)/eco_patch/eco_patch.odb tests/cases/eco/swept_extra.sed
+	mkdir -p build/r13_swept_bad
+	sed -f tests/cases/eco/swept_extra.sed $(R13)/eco_patch/swept.txt > build/r13_swept_bad/swept.txt
+	if python3 scripts/check_swept.py signoff/$(DESIGN)_1_3.toml build/r13_swept_bad/swept.txt > build/r13_swept_bad/check.log; then \
+	    cat build/r13_swept_bad/check.log; echo "r13-swept-check-bad: the check passed a changed list"; exit 1; fi
+	grep "FAIL" build/r13_swept_bad/check.log
+	@echo "r13-swept-check-bad: the check failed on the changed list, as it must"
+
+# Release 1.3: releases 1.0 and 1.1 rebuilt, the release 1.3 ECO, the own checks on its layout and bench, and the
+# whole sign-off of the release 1.3 configuration
+R13_OWN_CHECKS := r13-check r13-gate r13-clocks r13-xcheck r13-scan r13-equiv r13-handoff r13-bench-bad r13-stall-proof \
+	r13-swept-check r13-swept-check-bad
+signoff: $(R13)/final/final.gds
+	rm -f $(R13)/own_checks.failed
+	$(MAKE) -k $(R13_OWN_CHECKS) || touch $(R13)/own_checks.failed
+	signoff run signoff/$(DESIGN)_1_3.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/whole_1_3
+	@if [ -f $(R13)/own_checks.failed ]; then echo "signoff: one of $(R13_OWN_CHECKS) failed"; exit 1; fi

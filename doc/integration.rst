@@ -144,9 +144,11 @@ Scan
 ``scan_en`` selects shift in all 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``. Chains
 0 to 13 run on ``core_clk`` and chains 14 and 15 on ``dec_clk``, and no chain crosses between
 them. The scan flops have only an inverted output, so a chain may invert. In mode ``shift``
-both clocks run at 10 ns, ``scan_en`` is high and both resets are held inactive. Hold
-``scan_en`` low in functional mode. The chain lengths are those of the placement's scan
-report, and ``make scan`` shifts a pattern through every chain of the final netlist.
+both clocks run at 10 ns and both resets are held inactive. ``scan_en`` is timed in that mode
+to every scan flip-flop and clock gate against its 4.0 ns budget, so that it can be lowered
+after the last shift edge and reach them before the capture edge. Hold ``scan_en`` low in
+functional mode. The chain lengths are those of ``tests/cases/scan/chains_1_3.txt``, and
+``make r13-scan`` shifts a pattern through every chain of the final netlist.
 
 Unscanned flip-flops
 ~~~~~~~~~~~~~~~~~~~~
@@ -284,8 +286,9 @@ corner's model and once for each mode's constraints, then the two view checks.
      - ``scripts/check_handoff_lib.tcl`` (arcs and their order by corner) and
        ``scripts/check_handoff_timing.tcl`` (each model against the block's own timing)
 
-The SDC files hold the ``SS_aged`` SRAM derate (1.177 late). At ``SS``, ``TT`` and ``FF`` the
-block uses 1.10, so these files are slightly pessimistic there.
+The SDC files hold the ``SS_aged`` derates: 1.177 late on the SRAMs and 0.95 / 1.07 early on
+the standard cells. At ``SS``, ``TT`` and ``FF`` the block uses 1.10 and 0.95, so these files are
+slightly pessimistic there.
 
 Timing models
 -------------
@@ -295,7 +298,9 @@ hold tables on every timed input, early and late clock-to-output tables on every
 tree delays, a minimum period and a minimum pulse width on both clocks. Use it as follows.
 
 * Give the model's instance the chip's 5% derates on cell delays (``-cell_delay``, 0.95 early
-  and 1.05 late), which a chip-wide derate of 5% already does. The clock-to-output arcs and the
+  and 1.05 late), which a chip-wide derate of 5% already does. The ``SS_aged`` model takes its
+  early arcs from the kit's SS views and its late arcs from the aged views, so it needs no
+  other derate. The clock-to-output arcs and the
   clock tree delays are written without derates. The setup and hold checks already hold the
   block's own derates (5% on cells and wires, and the SRAM factors), so give the instance no
   ``-cell_check`` derate.
@@ -341,6 +346,11 @@ If you time the chip on the same long-life set-up, take these pieces from the bl
 * The block's constraints set 70 ps maximum transition on the design and on data paths and 45
   ps on clock paths, 5% OCV early and late on cells and wires, and the SRAM derates (1.10 each
   way, times 1.07 late at ``SS_aged``).
+* Ageing lengthens only late delays. At ``SS_aged`` the early side of every standard cell is
+  the kit's SS delay less 5%, so a timer that reads the aged views on both sides needs an early
+  cell derate of 0.95 / 1.07 on the standard cells, as the block's constraints give it. A timer
+  that reads the kit's SS views as the corner's early side keeps 0.95, as the block's layout
+  stages do (``flow/views_1_3.tcl``).
 * The ``core_clk`` trunk, from the pin to the last branch buffers above the leaf clusters, runs
   on M6 and M7 only under a non-default rule of double spacing at the normal width
   (``flow/settings.tcl``, built by ``flow/cts.tcl``). Other clock nets route on M2 to M7.
