@@ -208,10 +208,14 @@ puts "eco_patch: [llength $tap_insts] start nets feed the new cells through a bu
 # Sweep the gates that now drive nothing
 # Only the fan-in of the reconnected inputs is swept, so that no cell of the start layout that had no load before
 # is taken out.
+# Several reconnected inputs can share an old net, so each net is taken once and none after it is destroyed.
 set swept {}
+set destroyed [dict create]
+set sweep_nets [lsort -unique $sweep_nets]
 while {[llength $sweep_nets]} {
     set next {}
     foreach net $sweep_nets {
+        if {[dict exists $destroyed $net]} continue
         if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} continue
         set driver [lindex [$net getITerms] 0]
         if {![$driver isOutputSignal]} continue
@@ -235,9 +239,15 @@ while {[llength $sweep_nets]} {
         dict unset start_status [$inst getName]
         odb::dbInst_destroy $inst
         dict unset touched [$net getName]
+        dict set destroyed $net 1
         odb::dbNet_destroy $net
     }
-    set sweep_nets [lsort -unique $next]
+    set sweep_nets {}
+    foreach net [lsort -unique $next] {
+        if {![dict exists $destroyed $net]} {
+            lappend sweep_nets $net
+        }
+    }
 }
 set swept_file [open $out_dir/swept.txt w]
 puts $swept_file [join $swept \n]
