@@ -756,8 +756,8 @@ endef
 $(eval $(call r13_fingerprint,source,$(R13_PATCHES) $(R12_SRC)/source.done,))
 $(eval $(call r13_fingerprint,synth,$(R13)/source.done $(ECO_BUILD)/synth_ref/choices.txt $(SDC) $(ECO_SYNTH_SDC) $(SYNTH_SCRIPT_1_1) tools/tools.mk $(VIEWS)/views.done,LANES=$(LANES)))
 $(eval $(call r13_fingerprint,swap,$(ECO_BUILD)/final/final.gds flow/swap_1_3.tcl flow/views_1_3.tcl $(LAYOUT) $(R13_SDC),))
-$(eval $(call r13_fingerprint,patch,$(R13_START).odb $(ECO_BUILD)/synth/synth.v $(R13)/synth/synth.v \
-	scripts/eco_cones.py flow/eco_patch_1_3.tcl $(R13_CHAINS) flow/extract.tcl $(R13_ROUTE_FILES) $(LAYOUT) $(R13_SDC),))
+$(eval $(call r13_fingerprint,patch,$(R13_START).odb $(R13)/synth/synth.v \
+	scripts/eco_cones_1_3.py flow/eco_patch_1_3.tcl $(R13_CHAINS) flow/extract.tcl $(R13_ROUTE_FILES) $(LAYOUT) $(R13_SDC),))
 $(eval $(call r13_fingerprint,timing,$(R13)/eco_patch/eco_patch.odb flow/eco_timing_1_3.tcl flow/eco_clear.tcl flow/extract.tcl \
 	$(R13_ROUTE_FILES) $(LAYOUT) $(R13_SDC),))
 $(eval $(call r13_fingerprint,final,$(R13)/eco/eco.odb flow/final.tcl flow/extract.tcl scripts/gds_merge.py $(LAYOUT) $(R13_SDC),))
@@ -796,11 +796,13 @@ $(R13_START).odb: $(R13_STAMPS)/swap.sum
 	cat $(R13)/swap/summary.rpt
 
 # Changed cones copied into the swapped release 1.2 layout, placed, stitched and routed
+# The cones are found against the layout's own netlist, whose net names are those of the layout. The release 1.1
+# netlist was synthesized apart from the layout and gives some nets other names.
 r13-patch: $(R13)/eco_patch/eco_patch.odb
 $(R13)/eco_patch/eco_patch.odb: $(R13_STAMPS)/patch.sum
 	rm -rf $(R13)/eco_patch
 	mkdir -p $(R13)/eco_patch $(R13)/logs
-	python3 scripts/eco_cones.py $(ECO_BUILD)/synth/synth.v $(R13)/synth/synth.v --liberty $(VIEWS) \
+	python3 scripts/eco_cones_1_3.py $(R13_START).v $(R13)/synth/synth.v --liberty $(VIEWS) \
 	    --layout-def $(R13_START).def --tcl $(R13)/eco_patch/edits.tcl --prefix eco13_ > $(R13)/logs/eco_cones.log \
 	    || (tail -20 $(R13)/logs/eco_cones.log; exit 1)
 	grep -v "^eco_cones: changed" $(R13)/logs/eco_cones.log

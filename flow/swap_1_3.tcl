@@ -66,3 +66,4 @@ puts "swap: $swapped cells changed flavour, setup [worst_slack_value max] ps, ho
 
 write_db $out_dir/swap.odb
 write_def $out_dir/swap.def
+write_verilog $out_dir/swap.v
