@@ -93,6 +93,25 @@ def read_functions(folder):
     return functions
 
 
+def leaf_value(leaf, width):
+    """Random values of a cone leaf, a quarter of the patterns each with ones at 1/2, 1/32, 31/32 and 1/2.
+
+    Even patterns alone rarely make two wide fields equal or a wide AND true, so two functions that differ only there
+    look alike. The sparse and dense quarters reach such conditions often."""
+    rng = random.Random(leaf)
+    quarter = width // 4
+
+    def biased(ands):
+        bits = (1 << quarter) - 1
+        for _ in range(ands):
+            bits &= rng.getrandbits(quarter)
+        return bits
+
+    mask = (1 << quarter) - 1
+    parts = [biased(1), biased(5), mask & ~biased(5), biased(1)]
+    return sum(part << (quarter * index) for index, part in enumerate(parts))
+
+
 class Netlist:
     def __init__(self, path):
         self.cells, self.ports = read_netlist(path)
@@ -125,7 +144,7 @@ class Netlist:
             if leaf.startswith("const") or leaf.startswith("tie:"):
                 values[net] = mask if leaf.endswith("1") or "TIEHI" in leaf else 0
             else:
-                values[net] = random.Random(leaf).getrandbits(width)
+                values[net] = leaf_value(leaf, width)
             return values[net]
 
         # Evaluate the gates in an order that puts every driver first
@@ -178,7 +197,7 @@ def main():
     parser.add_argument("--layout-def", required=True, help="DEF of the frozen layout")
     parser.add_argument("--tcl", required=True, help="edits for the layout, as Tcl lists")
     parser.add_argument("--prefix", default="eco_", help="prefix of new cell and net names")
-    parser.add_argument("--width", type=int, default=4096, help="random patterns a net")
+    parser.add_argument("--width", type=int, default=16384, help="random patterns a net, a multiple of 4")
     parser.add_argument("--layout-ports", default="scan_out", help="prefix of the output ports that the layout drives")
     args = parser.parse_args()
 
@@ -265,13 +284,19 @@ def main():
         if net in added_outputs:
             net_map[net] = ("new", f"{args.prefix}net_{len(net_map)}")
             continue
-        if net in layout_nets and old_values.get(net) == new_values[net] and net in old_by_value.values():
+        # Only the cones' leaves, register and macro outputs and ports, are taken from the layout. Their values are
+        # the same in both netlists by construction, so a match is exact. A gate's net that matched a layout net by
+        # its values alone could still differ on patterns that none of them hit, as two such matches did.
+        leaf = new.leaf_name(net)
+        if leaf is not None and leaf.startswith("port:") and net in layout_nets:
             net_map[net] = ("old", net)
             continue
-        if new_values[net] in old_by_value:
+        if leaf is not None and leaf.startswith("reg:"):
+            if new_values[net] not in old_by_value:
+                print(f"eco_cones: FAIL cone leaf {leaf} has no net in the layout")
+                sys.exit(1)
             net_map[net] = ("old", old_by_value[new_values[net]])
             continue
-        leaf = new.leaf_name(net)
         if leaf is not None:
             if leaf.startswith("const") or leaf.startswith("tie:"):
                 net_map[net] = ("const", "1" if new_values[net] else "0")

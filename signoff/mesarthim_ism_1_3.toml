@@ -150,8 +150,13 @@ except = ["u_refwin.a_ended*", "u_refwin.b_ended*", "u_ingest.push_cut*", "u_ing
     "load_slew274388",
     "load_slew274389",
     "load_slew363157",
+    "u_ingest._08081_",
     "u_ingest._08233_",
+    "u_ingest._08313_",
+    "u_ingest._08315_",
+    "u_ingest._09552_",
     "u_ingest._09751_",
+    "u_ingest._10289_",
     "u_ingest._10303_",
     "u_ingest._10453_",
     "u_ingest._10457_",
@@ -167,7 +172,12 @@ except = ["u_refwin.a_ended*", "u_refwin.b_ended*", "u_ingest.push_cut*", "u_ing
     "load_slew270497",
     "load_slew273631",
     "remap298918",
+    "u_ingest._07169_",
+    "u_ingest._07172_",
+    "u_ingest._08229_",
+    "u_ingest._08255_",
     "u_ingest._09750_",
+    "u_ingest._10288_",
     "u_ingest._10302_",
     "u_refwin._6743_",
     "u_refwin._6778_",
@@ -175,58 +185,122 @@ except = ["u_refwin.a_ended*", "u_refwin.b_ended*", "u_ingest.push_cut*", "u_ing
     "u_refwin._6821_",
     "u_refwin._6823_",
     "load_slew258279",
+    "load_slew265471",
     "load_slew272086",
-    "remap298915",
     "remap298916",
     "remap298917",
+    "u_ingest._08228_",
+    "u_ingest._09569_",
     "u_ingest._10301_",
     "u_refwin._6822_",
     "u_ingest._09561_",
     "u_ingest._10300_",
     "u_refwin._6813_",
+    "load_slew262654",
+    "load_slew269380",
+    "u_ingest._07241_",
+    "u_ingest._08456_",
     "remap297533",
+    "load_slew262653",
     "remap297532",
+    "u_ingest._07240_",
+    "u_ingest._08096_",
+    "u_ingest._09175_",
     "remap302706",
     "remap302705",
+    "u_ingest._07233_",
+    "u_ingest._07236_",
+    "u_ingest._07237_",
+    "u_ingest._07238_",
+    "u_ingest._07239_",
+    "u_ingest._08462_",
+    "u_ingest._09174_",
     "u_refwin._4590_",
+    "load_slew261937",
+    "load_slew265850",
     "remap296723",
     "remap297255",
     "remap297256",
+    "u_ingest._07168_",
+    "u_ingest._07173_",
+    "u_ingest._07199_",
+    "u_ingest._07232_",
+    "u_ingest._07235_",
     "u_refwin._4457_",
     "u_refwin._4459_",
     "u_refwin._4474_",
     "u_refwin._4589_",
+    "load_slew264957",
     "load_slew265848",
     "load_slew265849",
     "remap297254",
+    "u_ingest._07231_",
+    "u_ingest._07234_",
     "u_refwin._4458_",
+    "u_refwin._4461_",
+    "u_refwin._4463_",
+    "remap296094",
+    "u_refwin._4467_",
     "u_refwin._4470_",
+    "u_refwin._4473_",
+    "remap296142",
+    "u_refwin._4487_",
+    "u_refwin._4592_",
     "u_refwin._5678_",
+    "load_slew265851",
+    "remap296091",
+    "remap296092",
+    "remap296093",
+    "u_ingest._07230_",
     "u_refwin._4365_",
+    "u_refwin._4369_",
+    "u_refwin._4370_",
+    "u_refwin._4371_",
+    "u_refwin._4460_",
+    "u_refwin._4462_",
+    "u_refwin._4466_",
+    "u_refwin._4471_",
+    "u_refwin._4472_",
     "u_refwin._4478_",
     "u_refwin._4480_",
+    "u_refwin._4481_",
+    "u_refwin._4483_",
+    "u_refwin._4484_",
+    "u_refwin._4486_",
     "u_refwin._4588_",
+    "u_ingest._07170_",
+    "u_ingest._07229_",
+    "u_refwin._4366_",
     "u_refwin._4368_",
+    "u_refwin._4372_",
+    "u_refwin._4373_",
+    "u_refwin._4374_",
+    "u_refwin._4453_",
+    "u_refwin._4464_",
     "u_refwin._4477_",
-    "u_refwin._4479_"]
+    "u_refwin._4479_",
+    "u_refwin._4482_",
+    "u_refwin._4593_",
+    "u_refwin._4367_",
+    "u_refwin._4454_"]
 reason = "the ECO adds four registers as clock tree sinks and removes the gates that fed the old inputs of the changed registers"
 
-# The ECO's goals
+# The ECO's goals, those of release 1.1 with room for the 203 swept gates
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1000
+max = 2000
 
 [[goal]]
 figure = "cells_removed"
-max = 200
+max = 250
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2000
+max = 3000
 
 # Planted faults that the bench must catch: the release 1.2 behaviour of both mends, and two faults of release 1.2
 # (tests/cases/release_1_2/faults.txt and tests/cases/release_1_3/faults.txt list them all for 'make r13-bench-bad')
