@@ -261,7 +261,9 @@ $(HANDOFF)/SHA256SUMS: $(STAMPS)/handoff.sum
 	ls -l $(HANDOFF)
 
 # Each model against the block's own timing at its corner, one session a side
-HANDOFF_TIMING = HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) \
+# The early views of the aged corner: aged, or the kit's SS views that release 1.3's models take
+HANDOFF_EARLY_VIEWS ?= aged
+HANDOFF_TIMING = HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_EARLY_VIEWS=$(HANDOFF_EARLY_VIEWS) \
 	sta -no_init -no_splash -threads $(THREADS) -exit scripts/check_handoff_timing.tcl
 $(HANDOFF_WORK)/block_%.txt: $(HANDOFF)/SHA256SUMS scripts/check_handoff_timing.tcl flow/settings.tcl
 	HANDOFF_SIDE=block HANDOFF_CORNER=$* HANDOFF_FIGURES=$@.new $(HANDOFF_TIMING) \
@@ -866,7 +868,7 @@ $(R13)/final/final.gds: $(R13_STAMPS)/final.sum
 
 # The project's own checks on the release 1.3 layout
 # The release 1.0 targets run on the release 1.3 build folder and constraints, with its final GDS taken as built.
-R13_MAKE = $(MAKE) -o $(R13)/final/final.gds BUILD=$(R13) SDC=$(R13_SDC) HANDOFF_SCRIPT=flow/handoff_1_3.tcl
+R13_MAKE = $(MAKE) -o $(R13)/final/final.gds BUILD=$(R13) SDC=$(R13_SDC) HANDOFF_SCRIPT=flow/handoff_1_3.tcl HANDOFF_EARLY_VIEWS=kit
 .PHONY: r13-check r13-gate r13-clocks r13-xcheck r13-scan r13-handoff r13-equiv r13-equiv-synth r13-equiv-layout \
 	r13-function r13-bench-bad r13-stall-proof r13-swept-check r13-swept-check-bad
 r13-check: $(R13)/final/final.gds scripts/check_floorplan.tcl

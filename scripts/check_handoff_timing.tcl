@@ -250,9 +250,14 @@ if {$side eq "block"} {
 
 # Measure the insertion delay of each clock without derates, as the model's clock tree delays count
 # The block's own derates go for this, and the model's clock tree delays take none from the instance.
+# Where the model's early clock tree delays come from the kit's SS views, the block's aged standard cells count at
+# 1 / 1.07 on the early side, which is what those views give.
 if {$side eq "block"} {
     set_timing_derate -early 1.0
     set_timing_derate -late 1.0
+    if {$corner eq "SS_aged" && [info exists ::env(HANDOFF_EARLY_VIEWS)] && $::env(HANDOFF_EARLY_VIEWS) eq "kit"} {
+        set_timing_derate -early -cell_delay [expr {1.0 / 1.07}] [get_lib_cells */*_ASAP7_75t_*]
+    }
 }
 with_output_to_variable latency_report {report_clock_latency -include_internal_latency -digits 2}
 set clock_name ""
