@@ -404,9 +404,9 @@ What the block does not check
 Figures of the layout
 ---------------------
 
-These figures come from the whole run of ``make signoff`` at commit ``1c0831f`` (sign-off run
-``whole``, ``runs/signoff.rst``), its clock reports and its ``handoff-timing`` step
-(``runs/handoff.rst``).
+These figures are those of the release 1.3 layout: its whole sign-off run, its clock reports
+and its ``handoff-timing`` step (``runs/release_1_3.rst``). The die, pins, supply pins and
+trunk wire are unchanged since release 1.0 (``runs/signoff.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -418,17 +418,17 @@ These figures come from the whole run of ``make signoff`` at commit ``1c0831f`` 
    * - supply pins on M9
      - 13 a rail, on straps 1.6 um wide at a 21.6 um pitch
    * - power on the workload at ``TT``
-     - 173.6 mW, about 250 mA at 0.7 V (estimate)
+     - 173.9 mW, about 250 mA at 0.7 V (estimate)
    * - static IR drop
      - 1.50% on VDD and 1.26% on VSS against 2.5% (estimate)
    * - sign-off slack
-     - setup +12.4 ps at ``SS_aged``, hold +8.2 ps at ``FF``
+     - setup +5.7 ps at ``SS_aged``, hold +8.1 ps at ``FF``
    * - ``core_clk`` trunk below M6
      - 41.9 um in all, at most 3.3 um on one net
    * - largest model difference, ``rec_tready`` hold
-     - +5.2, +5.3, +3.3 and +2.4 ps at ``SS_aged``, ``SS``, ``TT`` and ``FF``
+     - +5.3, +5.3, +3.3 and +2.4 ps at ``SS_aged``, ``SS``, ``TT`` and ``FF``
    * - largest model difference elsewhere
-     - 0.7 ps (``ref_tready`` late clock to output at ``SS_aged``)
+     - 1.3 ps (``rec_tdata`` early clock to output at ``SS_aged``)
 
 .. list-table::
    :header-rows: 1
@@ -440,26 +440,26 @@ These figures come from the whole run of ``make signoff`` at commit ``1c0831f`` 
      - ``dec_clk`` clock tree delay
      - slack of the reset bound, ``dec_rst_n`` / ``core_rst_n``
    * - ``SS_aged``
-     - 315.0 ps
-     - 294.9 to 374.4 ps
-     - 164.4 ps
-     - 146.8 to 191.2 ps
-     - 911.7 / 924.5 ps
+     - 307.9 ps
+     - 278.9 to 375.0 ps
+     - 159.9 ps
+     - 137.9 to 191.1 ps
+     - 911.7 / 924.4 ps
    * - ``SS``
-     - 296.6 ps
-     - 277.6 to 352.0 ps
+     - 297.9 ps
+     - 278.9 to 352.5 ps
      - 154.5 ps
-     - 137.9 to 179.7 ps
-     - 913.2 / 925.5 ps
+     - 137.9 to 179.6 ps
+     - 913.2 / 925.4 ps
    * - ``TT``
-     - 236.1 ps
-     - 221.0 to 269.7 ps
+     - 237.2 ps
+     - 221.4 to 270.2 ps
      - 120.0 ps
      - 106.9 to 138.4 ps
      - 924.8 / 933.6 ps
    * - ``FF``
-     - 205.0 ps
-     - 190.0 to 227.5 ps
+     - 205.9 ps
+     - 190.3 to 230.4 ps
      - 102.0 ps
      - 90.2 to 117.4 ps
      - 931.1 / 938.5 ps

@@ -121,8 +121,9 @@ Long-life set-up and corners
      - views
      - checks
    * - ``SS_aged``
-     - the kit's SS Liberty of every flavour used, with every cell delay 7% longer, written
-       by ``scripts/derive_views.tcl`` (``make views``)
+     - late side: the kit's SS Liberty of every flavour used, with every cell delay 7%
+       longer, written by ``scripts/derive_views.tcl`` (``make views``); early side: the
+       kit's SS delays
      - setup
    * - ``SS``
      - kit SS, unaged
@@ -136,7 +137,9 @@ Long-life set-up and corners
 
 The constraints add 5% OCV early and late on cells and nets, 30 ps setup and 8 ps hold
 uncertainty, 70 ps maximum transition on data and 45 ps on clocks. The SRAM views are
-typical only, so SRAM instances carry a further 10% derate, and 7% more at ``SS_aged``.
+typical only, so SRAM instances carry a further 10% derate, and 7% more at ``SS_aged``. Ageing
+lengthens late delays only, so at ``SS_aged`` the standard cells' early derate is 0.95 / 1.07
+over the aged views (release 1.3 constraints).
 Every SRAM timing figure is therefore an estimate.
 
 Budgets
