@@ -420,3 +420,33 @@ The records beside this file give the paths, the diagnosis and what followed.
      - 0
      - 13,587
      - ``release_1_2.rst``
+   * - release 1.3 ECO, cones from the release 1.1 synthesized netlist (stopped)
+     - ``9d7c9eb``
+     - timing round 2
+     - -364.3 (across the clocks)
+     - 
+     - +1.1
+     - 
+     - 0
+     - 
+     - ``release_1_3.rst``
+   * - release 1.3 ECO, cones matched by values on the layout's netlist (proof failed)
+     - ``31f2ad9``
+     - final
+     - +5.5
+     - 0
+     - +8.1
+     - 
+     - 0
+     - 
+     - ``release_1_3.rst``
+   * - release 1.3 ECO, cones down to register outputs and ports, and whole sign-off of the dev build (all but ``record`` pass)
+     - ``84af823``
+     - sign-off
+     - +5.7 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 
+     - 0
+     - 13,696
+     - ``release_1_3.rst``

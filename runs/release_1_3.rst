@@ -211,3 +211,41 @@ counts them whole, as its ``SS`` model does (278.86 ps). The block side now take
 those cells' early delays when the models come from the kit's SS views. Every model then
 agrees with the block; the largest differences are +5.33, +5.25, +3.29 and +2.36 ps (the
 hold of ``rec_tready``, pessimistic for the chip) at ``SS_aged``, ``SS``, ``TT`` and ``FF``.
+
+Clean-checkout run
+------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran in a fresh clone of ``9d7c9eb`` with an
+empty build folder (05:25 UTC). The run was interrupted twice and taken on in the same clone:
+once when a process of the dev build's stopped ECO run was killed by name and took the
+clone's release 1.1 round with it, and once to take the ECO's cone fixes, since make reads
+its recipes when it starts. ``make signoff`` was last started at ``84af823`` (06:59), with the
+release 1.0 layout and the release 1.1 ECO stage already built; their inputs are the same in
+every commit from ``9d7c9eb`` on, which change only release 1.3 files. The clone was brought
+to ``6be7d4f`` while the own checks ran, after the hand-off step had started. That run
+rebuilt the release 1.1 timing rounds and final layout and every release 1.3 stage, and took
+9,365 s. Its own checks printed::
+
+    equiv: PASS, synth.v equals the RTL, 21 s
+    equiv_layout: PASS, final.odb equals synth.v, 8 s
+    scanshift: PASS in 2 s
+    xcheck: PASS                     (RTL and final netlist)
+    clock_report: every target met   (SS_aged, SS, TT, FF)
+    bench_faults: PASS the bench failed on each of the 25 planted faults and doctored cases
+    bench_faults: PASS the bench failed on each of the 3 planted faults and doctored cases
+    STALL PROOFS PASS
+    check_swept: PASS the except list holds exactly the swept gates
+    check_handoff_timing: SS_aged largest difference +13.07 ps (core_clk insertion_min ...)
+
+and the sign-off command's verdict was::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  goals        6 of 6 items passed
+    PASS  faults       4 of 4 items passed, 210 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS mesarthim_ism_1_3: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+with setup +5.66 ps at ``SS_aged``, hold +8.13 ps, cell area 13,696 um2, power 173.88 mW and
+71,197 timed endpoints, the figures of the dev build. ``make`` exited 2 on one own check:
+``r13-handoff`` ran with the hand-off check of ``84af823``, which failed at ``SS_aged`` on the
+earliest clock insertion, as on the dev build, before the check was mended in ``6be7d4f``.

@@ -41,3 +41,17 @@ mesarthim_ism_1_2,setup_slack_ns,0.012237
 mesarthim_ism_1_2,synth_cells,62360
 mesarthim_ism_1_2,timed_endpoints,58050
 mesarthim_ism_1_2,wire_length_um,852082
+mesarthim_ism_1_3,bench_pair_cycles,112
+mesarthim_ism_1_3,cell_area_um2,13695.6
+mesarthim_ism_1_3,core_area_um2,51760.2
+mesarthim_ism_1_3,die_area_um2,52970.9
+mesarthim_ism_1_3,excepted_endpoints,556
+mesarthim_ism_1_3,exceptions,12
+mesarthim_ism_1_3,hold_slack_ns,0.008132
+mesarthim_ism_1_3,max_delays_ns,0.952
+mesarthim_ism_1_3,period_ns,0.952
+mesarthim_ism_1_3,power_mw,173.881
+mesarthim_ism_1_3,setup_slack_ns,0.005664
+mesarthim_ism_1_3,synth_cells,62568
+mesarthim_ism_1_3,timed_endpoints,71197
+mesarthim_ism_1_3,wire_length_um,865236
