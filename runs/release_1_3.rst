@@ -249,3 +249,15 @@ with setup +5.66 ps at ``SS_aged``, hold +8.13 ps, cell area 13,696 um2, power 1
 71,197 timed endpoints, the figures of the dev build. ``make`` exited 2 on one own check:
 ``r13-handoff`` ran with the hand-off check of ``84af823``, which failed at ``SS_aged`` on the
 earliest clock insertion, as on the dev build, before the check was mended in ``6be7d4f``.
+
+``make r13-handoff`` run again in the same clone at ``63b3ca1`` (the check of ``6be7d4f``)
+passed at every corner::
+
+    check_handoff_timing: SS_aged largest difference +5.33 ps (rec_tready hold core_clk at rec_tready)
+    check_handoff_timing: the SS_aged model agrees with the block
+    check_handoff_timing: the SS model agrees with the block
+    check_handoff_timing: the TT model agrees with the block
+    check_handoff_timing: the FF model agrees with the block
+
+CI for release 1.3 was not rehearsed. By the stage times of these runs it takes about two
+hours, past the aim of 30 minutes and within the 180 that it may take.
