@@ -450,3 +450,23 @@ The records beside this file give the paths, the diagnosis and what followed.
      - 0
      - 13,696
      - ``release_1_3.rst``
+   * - release 1.3 ``make signoff`` in a fresh clone, recorded (SIGNOFF PASS 30; ``r13-handoff`` passes after its mend)
+     - ``84af823`` to ``6be7d4f``
+     - sign-off
+     - +5.7 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 
+     - 0
+     - 13,696
+     - ``release_1_3.rst``
+   * - release 1.3 release run (``signoff run --release``, SIGNOFF PASS 31), tagged ``release-1.3``
+     - ``63b3ca1``
+     - sign-off
+     - +5.7 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 
+     - 0
+     - 13,696
+     - ``release_1_3.rst``

@@ -261,3 +261,15 @@ passed at every corner::
 
 CI for release 1.3 was not rehearsed. By the stage times of these runs it takes about two
 hours, past the aim of 30 minutes and within the 180 that it may take.
+
+Release run
+-----------
+
+``signoff run signoff/mesarthim_ism_1_3.toml --release`` at commit ``63b3ca1``, in the same
+clone after the record commit (2,980 s), gave::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS mesarthim_ism_1_3: 31 passed; not applicable: antenna, rebuilt, levels
+
+with ``lock``, ``frozen``, ``goals`` and ``faults`` among the 31. Commit ``63b3ca1`` is tagged
+``release-1.3``; the commits after it change only records.
