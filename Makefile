@@ -342,12 +342,13 @@ equiv-bad: $(EQUIV_DB)
 # and the moving column about a minute each, about three minutes in all.
 MUTANT_CASES := tests/cases/mutants
 MUTANT_OUT ?= build/mutants
+MUTANT_RTL ?= rtl
 MUTANT_PROOFS := ended left own
 MUTANT_FAULTS := ended:index_kept:ism_context left:left_inverted:ism_consolidate left:column_moving:ism_window \
   own:own_late:ism_window
 .PHONY: mutant-proofs
 mutant-proofs:
-	@status=0; for task in $(MUTANT_PROOFS); do \
+	@export RTL_DIR=$(MUTANT_RTL); status=0; for task in $(MUTANT_PROOFS); do \
 	    scripts/mutant_props.sh $(MUTANT_OUT)/$$task $$task || status=1; \
 	done; \
 	for fault in $(MUTANT_FAULTS); do \
@@ -365,20 +366,16 @@ function: $(VIEWS)/views.done
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
 # What CI runs on every landing
-# The testbench, coverage and mutants run for the release under work, 1.3; those of 1.0 to 1.2 are the 'function',
-# 'eco-function' and 'r12-function' targets, which passed at their releases, and the release 1.2 comparisons with
-# release 1.1 run at tag release-1.2. The flow runs through the release 1.3 layout, with both equivalence proofs of
-# each ECO layout.
+# The testbench, coverage and mutants run for the release under work, 1.4, which has the release 1.3 RTL and bench.
+# The flow builds the release 1.4 layout from synthesis to GDS, and both equivalence proofs take its final netlist
+# back to the RTL. Earlier releases' targets ('function', 'eco-function', 'r12-function', 'eco-final', 'r13-final' and
+# their checks) passed at their releases and stay out of CI.
 ci:
-	$(MAKE) xcheck xcheck-bad
-	$(MAKE) place check check-bad final clocks clocks-bad gate gate-bad xcheck-netlist scan scan-bad handoff
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/place/placed.def --out build/signoff/early_placed
-	$(MAKE) equiv equiv-bad
-	$(MAKE) mutant-proofs
-	$(MAKE) eco-bench-bad
-	$(MAKE) eco-final eco-check eco-gate eco-scan eco-equiv swept-check swept-check-bad
-	$(MAKE) r13-final r13-check r13-gate r13-scan r13-equiv r13-xcheck r13-swept-check r13-swept-check-bad
-	$(MAKE) r13-function r13-bench-bad r13-stall-proof
+	$(MAKE) xcheck-bad gate-bad
+	$(MAKE) r14-final
+	$(MAKE) r14-check r14-gate r14-clocks r14-scan r14-xcheck r14-early
+	$(MAKE) r14-equiv r14-equiv-bad
+	$(MAKE) r14-function r14-mutant-proofs r13-stall-proof
 
 # Whole sign-off on the design rebuilt to GDS, with the project's own checks
 # The own checks keep going past a failure, and the sign-off command runs after them all, so that one run shows
@@ -932,12 +929,101 @@ r13-swept-check-bad: $(R13)/eco_patch/eco_patch.odb tests/cases/eco/swept_extra.
 	grep "FAIL" build/r13_swept_bad/check.log
 	@echo "r13-swept-check-bad: the check failed on the changed list, as it must"
 
-# Release 1.3: releases 1.0 and 1.1 rebuilt, the release 1.3 ECO, the own checks on its layout and bench, and the
-# whole sign-off of the release 1.3 configuration
+# Release 1.3 alone: releases 1.0 and 1.1 rebuilt, the release 1.3 ECO, the own checks on its layout and bench, and
+# the whole sign-off of the release 1.3 configuration
 R13_OWN_CHECKS := r13-check r13-gate r13-clocks r13-xcheck r13-scan r13-equiv r13-handoff r13-bench-bad r13-stall-proof \
 	r13-swept-check r13-swept-check-bad
-signoff: $(R13)/final/final.gds
+.PHONY: signoff-1.3
+signoff-1.3: $(R13)/final/final.gds
 	rm -f $(R13)/own_checks.failed
 	$(MAKE) -k $(R13_OWN_CHECKS) || touch $(R13)/own_checks.failed
 	signoff run signoff/$(DESIGN)_1_3.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/whole_1_3
 	@if [ -f $(R13)/own_checks.failed ]; then echo "signoff: one of $(R13_OWN_CHECKS) failed"; exit 1; fi
+
+# Release 1.4: the release 1.3 design laid out afresh by the release 1.0 flow
+# The release 1.3 sources and constraints go through every stage of the release 1.0 flow, from synthesis to GDS, in
+# build/release_1_4. No ECO is involved, so CI builds the released layout in one flow run.
+R14 := build/release_1_4
+R14_STAMPS := $(R14)/r14_stamps
+R14_SYNTH_SDC := constraints/$(DESIGN)_1_4_synth.sdc
+R14_CHAINS := tests/cases/scan/chains_1_4.txt
+R14_MAKE = $(MAKE) -o $(R14)/synth/synth.v BUILD=$(R14) SDC=$(R13_SDC) RTL="$(R13_RTL)" \
+	HANDOFF_SCRIPT=flow/handoff_1_3.tcl HANDOFF_EARLY_VIEWS=kit
+define r14_fingerprint
+$(R14_STAMPS)/$(1).sum: FORCE $(2)
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo "$(3)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call r14_fingerprint,synth,$(R13)/source.done $(R13_SDC) $(R14_SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk \
+	scripts/cell_counts.tcl $(VIEWS)/views.done,LANES=$(LANES)))
+
+# Synthesis of the release 1.3 RTL, with the bound on the picture cost adders that release 1.1 set
+# The release 1.0 stages run in a make of their own on the release 1.4 folder, which takes this netlist as built.
+.PHONY: r14-synth r14-place r14-final
+r14-synth: $(R14)/synth/synth.v
+ifneq ($(BUILD),$(R14))
+$(R14)/synth/synth.v: $(R14_STAMPS)/synth.sum
+	mkdir -p $(R14)/synth $(R14)/logs
+	SYNTH_DIR=$(R14)/synth TOP=$(DESIGN) LANES=$(LANES) ISM_MODE=func RTL_FILES="$(R13_RTL)" SDC_FILE=$(R14_SYNTH_SDC) \
+	    SYNTH_LIBS="$(SYNTH_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
+	    $(SYNTH_RUN) > $(R14)/logs/synth.log 2>&1 || (tail -20 $(R14)/logs/synth.log; exit 1)
+	tclsh scripts/cell_counts.tcl $@ | tee $(R14)/synth/cells_by_unit.txt
+endif
+
+# Floorplan to GDS with the release 1.0 stages
+r14-place: $(R14)/synth/synth.v
+	$(R14_MAKE) place
+r14-final: $(R14)/synth/synth.v
+	$(R14_MAKE) final
+
+# The project's own checks on the release 1.4 layout
+.PHONY: r14-check r14-gate r14-clocks r14-xcheck r14-scan r14-handoff r14-equiv r14-equiv-bad r14-early r14-function
+r14-check: r14-final
+	$(R14_MAKE) check check-bad
+r14-gate: r14-final
+	$(R14_MAKE) gate
+r14-clocks: r14-final
+	$(R14_MAKE) clocks
+r14-xcheck: r14-final
+	mkdir -p $(R14)
+	cat eco/rtl.patch release_1_2/rtl.patch release_1_3/rtl.patch > $(R14)/rtl_from_1_0.patch
+	tools/xcheck.sh build/xcheck/r14_rtl $(R14)/rtl_from_1_0.patch
+	tools/xcheck.sh build/xcheck/r14_netlist --netlist $(R14)/final/final.v
+r14-scan: r14-final
+	tools/scanshift.sh $(R14)/final/final.v build/scan/r14 $(R14_CHAINS)
+r14-handoff: r14-final
+	$(R14_MAKE) handoff handoff-timing
+r14-early: r14-place
+	signoff run signoff/$(DESIGN)_1_4.toml -j $(THREADS) --early $(R14)/place/placed.def --out build/signoff/r14_early
+
+# Equivalence of the release 1.4 layout with its RTL, in the two proofs of release 1.0
+R14_EQUIV_RTL = LANES=$(LANES) RTL_FILES="$(R13_RTL)" SYNTH_LIBS="$(SYNTH_LIBS)" MACRO_LIBS="$(MACRO_LIBS)"
+r14-equiv: r14-final
+	$(R14_EQUIV_RTL) tools/equiv.sh $(R14)/place/placed.odb build/equiv/r14_placed
+	tools/equiv_layout.sh $(R14)/place/placed.odb $(R14)/final/final.odb build/equiv/r14_final
+r14-equiv-bad: r14-final
+	$(R14_EQUIV_RTL) tools/equiv.sh $(R14)/place/placed.odb build/equiv/r14_bad_placed tests/cases/equiv/and_to_or.sed; \
+	    status=$$?; if [ $$status -ne 1 ]; then echo "r14-equiv-bad: no difference was proven (exit $$status)"; exit 1; fi
+	tools/equiv_layout.sh $(R14)/place/placed.odb $(R14)/final/final.odb build/equiv/r14_bad_final tests/cases/equiv/and_to_or.sed; \
+	    status=$$?; if [ $$status -ne 1 ]; then echo "r14-equiv-bad: no difference was proven (exit $$status)"; exit 1; fi
+	@echo "r14-equiv-bad: both proofs found the changed netlists, as they must"
+
+# Testbench, coverage and mutants of release 1.4, which has the release 1.3 RTL and bench
+r14-function: $(VIEWS)/views.done $(R13)/source.done
+	signoff run signoff/$(DESIGN)_1_4.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out build/signoff/r14_function
+
+# The proofs behind the surviving mutants, and their planted faults, on the release 1.3 RTL
+.PHONY: r14-mutant-proofs
+r14-mutant-proofs: $(R13)/source.done
+	$(MAKE) mutant-proofs MUTANT_RTL=$(R13)/rtl MUTANT_OUT=build/mutants_r14
+
+# Release 1.4: the release 1.3 sources laid out, the own checks on the layout and the bench, and the whole sign-off
+R14_OWN_CHECKS := r14-check r14-gate r14-clocks r14-xcheck r14-scan r14-equiv r14-handoff r14-mutant-proofs r13-bench-bad \
+	r13-stall-proof
+signoff: r14-final
+	rm -f $(R14)/own_checks.failed
+	$(MAKE) -k $(R14_OWN_CHECKS) || touch $(R14)/own_checks.failed
+	signoff run signoff/$(DESIGN)_1_4.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/whole_1_4
+	@if [ -f $(R14)/own_checks.failed ]; then echo "signoff: one of $(R14_OWN_CHECKS) failed"; exit 1; fi

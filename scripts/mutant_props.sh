@@ -3,9 +3,9 @@
 #
 # Usage: scripts/mutant_props.sh OUT_DIR TASK [FAULT UNIT]
 # TASK is a task of tests/cases/mutants/props.sby (own, ended, left). FAULT, if given, is a sed script applied to a
-# copy of rtl/UNIT.sv, under which the property must fail. Exit status: 0 proven (with a fault, none found up to
-# FAULT_DEPTH steps), 1 a counterexample (with a fault, one that the simulator of the proof tools replays to the
-# failing assertion), 2 no answer or no run.
+# copy of UNIT.sv, under which the property must fail. The sources come from RTL_DIR (default rtl). Exit status: 0
+# proven (with a fault, none found up to FAULT_DEPTH steps), 1 a counterexample (with a fault, one that the simulator
+# of the proof tools replays to the failing assertion), 2 no answer or no run.
 
 set -uo pipefail
 
@@ -18,6 +18,7 @@ fault=${3:-}
 unit=${4:-}
 limit=${PROOF_LIMIT:-900}
 depth=${FAULT_DEPTH:-200}
+rtl=${RTL_DIR:-rtl}
 start=$SECONDS
 
 fail() {
@@ -29,9 +30,9 @@ fail() {
 [ -f tests/cases/mutants/props.sby ] || fail "run the script from the repository root"
 grep -qE "^$task\$" <(sed -n '/^\[tasks\]/,/^\[/p' tests/cases/mutants/props.sby) || fail "no task $task in props.sby"
 [ -z "$fault" ] || [ -f "$fault" ] || fail "no fault script $fault"
-[ -z "$fault" ] || [ -f "rtl/$unit.sv" ] || fail "no unit rtl/$unit.sv"
+[ -z "$fault" ] || [ -f "$rtl/$unit.sv" ] || fail "no unit $rtl/$unit.sv"
 command -v sby > /dev/null || fail "sby is not installed"
-lanes_top=$(sed -nE 's/^ *parameter int LANES = ([0-9]+).*/\1/p' rtl/mesarthim_ism.sv)
+lanes_top=$(sed -nE 's/^ *parameter int LANES = ([0-9]+).*/\1/p' "$rtl/mesarthim_ism.sv")
 lanes_props=$(sed -nE 's/^ *localparam int LANES = ([0-9]+);.*/\1/p' tests/cases/mutants/formal_top.sv)
 [ -n "$lanes_top" ] && [ "$lanes_top" = "$lanes_props" ] || \
   fail "formal_top.sv takes LANES = ${lanes_props:-none}, the top ${lanes_top:-none}"
@@ -41,10 +42,11 @@ mkdir -p "$1" || fail "cannot make $1"
 out=$(cd "$1" && pwd -P)
 rm -rf "$out/rtl" "$out/tests"
 mkdir -p "$out/rtl" "$out/tests/cases/mutants"
-cp rtl/*.sv "$out/rtl/"
+[ -f "$rtl/mesarthim_ism.sv" ] || fail "no RTL in $rtl"
+cp "$rtl"/*.sv "$out/rtl/"
 cp tests/cases/mutants/props.sby tests/cases/mutants/props.sv tests/cases/mutants/formal_top.sv \
   tests/cases/mutants/boxes.sv "$out/tests/cases/mutants/"
-echo "mutant_props: task $task, working in $out"
+echo "mutant_props: task $task on $rtl, working in $out"
 
 # Plant the fault, and look for its counterexample by bounded search
 # The bounded search finds the planted fault in the queue at step 80, which the unbounded engine had not found after
@@ -55,9 +57,9 @@ echo "mutant_props: task $task, working in $out"
 # assertion on that task's trace.
 if [ -n "$fault" ]; then
   sed -i -f "$fault" "$out/rtl/$unit.sv" || fail "the fault script failed"
-  changes=$(diff "rtl/$unit.sv" "$out/rtl/$unit.sv" | grep -c '^>')
-  [ "$changes" -gt 0 ] || fail "the fault script changed nothing in rtl/$unit.sv"
-  echo "mutant_props: $(basename "$fault") changed $changes lines of rtl/$unit.sv"
+  changes=$(diff "$rtl/$unit.sv" "$out/rtl/$unit.sv" | grep -c '^>')
+  [ "$changes" -gt 0 ] || fail "the fault script changed nothing in $rtl/$unit.sv"
+  echo "mutant_props: $(basename "$fault") changed $changes lines of $rtl/$unit.sv"
   # Search with the property alone, since a lemma that fails first says nothing about the property
   sed -i -e "s/^mode prove$/mode bmc\ndepth $depth\nvcd_sim on/" -e '/^[~a-z]*: depth [0-9]*$/d' \
     -e 's/^~ended: smtbmc yices$/~ended: abc bmc3/' -e 's/^ended: abc pdr$/ended: smtbmc yices/' -e 's/ -DLEMMAS//' \
