@@ -941,13 +941,17 @@ signoff-1.3: $(R13)/final/final.gds
 	@if [ -f $(R13)/own_checks.failed ]; then echo "signoff: one of $(R13_OWN_CHECKS) failed"; exit 1; fi
 
 # Release 1.4: the release 1.3 design laid out afresh by the release 1.0 flow
-# The release 1.3 sources and constraints go through every stage of the release 1.0 flow, from synthesis to GDS, in
-# build/release_1_4. No ECO is involved, so CI builds the released layout in one flow run.
+# The release 1.3 sources and constraints go through every stage of the release 1.0 flow, from synthesis to the
+# routed repair rounds, in build/release_1_4. A trunk stage then routes again the trunk nets that the router took
+# below M6, and the final stage writes the layout in build/release_1_4/trunk. No ECO is involved, so CI builds the
+# released layout in one flow run.
 R14 := build/release_1_4
+R14T := $(R14)/trunk
 R14_STAMPS := $(R14)/r14_stamps
 R14_SYNTH_SDC := constraints/$(DESIGN)_1_4_synth.sdc
 R14_CHAINS := tests/cases/scan/chains_1_4.txt
-R14_MAKE = $(MAKE) -o $(R14)/synth/synth.v BUILD=$(R14) SDC=$(R13_SDC) RTL="$(R13_RTL)" \
+R14_MAKE = $(MAKE) -o $(R14)/synth/synth.v BUILD=$(R14) SDC=$(R13_SDC) RTL="$(R13_RTL)"
+R14T_MAKE = $(MAKE) -o $(R14T)/final/final.gds BUILD=$(R14T) SDC=$(R13_SDC) RTL="$(R13_RTL)" \
 	HANDOFF_SCRIPT=flow/handoff_1_3.tcl HANDOFF_EARLY_VIEWS=kit
 define r14_fingerprint
 $(R14_STAMPS)/$(1).sum: FORCE $(2)
@@ -957,10 +961,13 @@ $(R14_STAMPS)/$(1).sum: FORCE $(2)
 endef
 $(eval $(call r14_fingerprint,synth,$(R13)/source.done $(R13_SDC) $(R14_SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk \
 	scripts/cell_counts.tcl $(VIEWS)/views.done,LANES=$(LANES)))
+$(eval $(call r14_fingerprint,trunk,$(R14)/eco/eco.odb flow/trunk_1_4.tcl $(ROUTE_FIRST_HOOK) $(LAYOUT),))
+$(eval $(call r14_fingerprint,final,$(R14T)/eco/eco.odb flow/final.tcl flow/extract.tcl scripts/gds_merge.py $(LAYOUT) \
+	$(R13_SDC),))
 
 # Synthesis of the release 1.3 RTL, with the bound on the picture cost adders that release 1.1 set
 # The release 1.0 stages run in a make of their own on the release 1.4 folder, which takes this netlist as built.
-.PHONY: r14-synth r14-place r14-final
+.PHONY: r14-synth r14-place r14-eco r14-final
 r14-synth: $(R14)/synth/synth.v
 ifneq ($(BUILD),$(R14))
 $(R14)/synth/synth.v: $(R14_STAMPS)/synth.sum
@@ -971,29 +978,65 @@ $(R14)/synth/synth.v: $(R14_STAMPS)/synth.sum
 	tclsh scripts/cell_counts.tcl $@ | tee $(R14)/synth/cells_by_unit.txt
 endif
 
-# Floorplan to GDS with the release 1.0 stages
+# Floorplan to the routed repair rounds with the release 1.0 stages
 r14-place: $(R14)/synth/synth.v
 	$(R14_MAKE) place
-r14-final: $(R14)/synth/synth.v
-	$(R14_MAKE) final
+r14-eco: $(R14)/synth/synth.v
+	$(R14_MAKE) eco
+
+# Trunk nets routed again on M6 and M7, ahead of the signal wires, where the router took them below M6
+# The stage writes its database as the final stage reads it, in a folder of its own.
+ifneq ($(BUILD),$(R14T))
+$(R14T)/eco/eco.odb: $(R14_STAMPS)/trunk.sum
+	rm -rf $(R14T)/eco
+	mkdir -p $(R14T)/eco $(R14T)/logs
+	TRUNK_IN=$(R14)/eco/eco.odb BUILD_DIR=$(R14T) SDC_FILE=$(R13_SDC) ROUTE_FIRST_HOOK=$(ROUTE_FIRST_HOOK) \
+	    $(PNR_RUN) flow/trunk_1_4.tcl > $(R14T)/logs/trunk.log 2>&1 || (tail -20 $(R14T)/logs/trunk.log; exit 1)
+	grep "^trunk:" $(R14T)/logs/trunk.log
+
+# Fill, final views and GDS of the release 1.4 layout, with the release 1.0 final stage
+$(R14T)/final/final.gds: $(R14_STAMPS)/final.sum
+	BUILD_DIR=$(R14T) SDC_FILE=$(R13_SDC) $(PNR_RUN) flow/final.tcl > $(R14T)/logs/final.log 2>&1 || (tail -20 $(R14T)/logs/final.log; exit 1)
+	klayout -zz -rd design=$(DESIGN) -rd def_file=$(R14T)/final/final.def -rd lef_files="$(KIT_LEFS)" \
+	    -rd gds_files="$(KIT_GDS)" -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd allow_empty='fakeram.*' \
+	    -rd out_file=$(R14T)/final/final_part.gds -r scripts/gds_merge.py > $(R14T)/logs/gds.log 2>&1 || (tail -20 $(R14T)/logs/gds.log; exit 1)
+	mv $(R14T)/final/final_part.gds $@
+	grep "^gds_merge: wrote" $(R14T)/logs/gds.log
+	EXTRACT_DEF=$(R14T)/final/final.def $(EXTRACT) > $(R14T)/logs/final_extract.log 2>&1 || (tail -20 $(R14T)/logs/final_extract.log; exit 1)
+	grep "^extract:" $(R14T)/logs/final_extract.log
+endif
+r14-final: r14-eco
+	$(MAKE) $(R14T)/final/final.gds
 
 # The project's own checks on the release 1.4 layout
 .PHONY: r14-check r14-gate r14-clocks r14-xcheck r14-scan r14-handoff r14-equiv r14-equiv-bad r14-early r14-function
 r14-check: r14-final
-	$(R14_MAKE) check check-bad
+	$(R14_MAKE) check-bad
+	CHECK_DEF=$(R14)/place/placed.def START_DEF=$(R14)/floorplan/floorplan.def \
+	    openroad -exit -no_splash scripts/check_floorplan.tcl > $(R14)/logs/check_floorplan.log 2>&1; \
+	    status=$$?; grep "^check_floorplan:" $(R14)/logs/check_floorplan.log; exit $$status
 r14-gate: r14-final
-	$(R14_MAKE) gate
+	$(R14T_MAKE) timing
+	python3 scripts/stage_gate.py --stage place --report $(R14)/place/summary.rpt --figures setup_wns
+	python3 scripts/stage_gate.py --stage route --report $(R14)/route/summary.rpt --figures drc
+	python3 scripts/stage_gate.py --stage eco --report $(R14)/eco/summary.rpt --figures drc
+	python3 scripts/stage_gate.py --stage eco --report $(R14T)/eco/summary.rpt --figures drc
+	python3 scripts/stage_gate.py --stage final --report $(R14T)/final/summary.rpt --figures unrouted
+	@status=0; for run in $(TIMING_RUNS); do \
+	    python3 scripts/stage_gate.py --stage final --report $(R14T)/final/timing/summary_$$run.rpt \
+	    --figures setup_wns hold_wns limits || status=1; \
+	done; exit $$status
 r14-clocks: r14-final
-	$(R14_MAKE) clocks
+	$(R14T_MAKE) clocks
 r14-xcheck: r14-final
 	mkdir -p $(R14)
 	cat eco/rtl.patch release_1_2/rtl.patch release_1_3/rtl.patch > $(R14)/rtl_from_1_0.patch
 	tools/xcheck.sh build/xcheck/r14_rtl $(R14)/rtl_from_1_0.patch
-	tools/xcheck.sh build/xcheck/r14_netlist --netlist $(R14)/final/final.v
+	tools/xcheck.sh build/xcheck/r14_netlist --netlist $(R14T)/final/final.v
 r14-scan: r14-final
-	tools/scanshift.sh $(R14)/final/final.v build/scan/r14 $(R14_CHAINS)
+	tools/scanshift.sh $(R14T)/final/final.v build/scan/r14 $(R14_CHAINS)
 r14-handoff: r14-final
-	$(R14_MAKE) handoff handoff-timing
+	$(R14T_MAKE) handoff handoff-timing
 r14-early: r14-place
 	signoff run signoff/$(DESIGN)_1_4.toml -j $(THREADS) --early $(R14)/place/placed.def --out build/signoff/r14_early
 
@@ -1001,11 +1044,11 @@ r14-early: r14-place
 R14_EQUIV_RTL = LANES=$(LANES) RTL_FILES="$(R13_RTL)" SYNTH_LIBS="$(SYNTH_LIBS)" MACRO_LIBS="$(MACRO_LIBS)"
 r14-equiv: r14-final
 	$(R14_EQUIV_RTL) tools/equiv.sh $(R14)/place/placed.odb build/equiv/r14_placed
-	tools/equiv_layout.sh $(R14)/place/placed.odb $(R14)/final/final.odb build/equiv/r14_final
+	tools/equiv_layout.sh $(R14)/place/placed.odb $(R14T)/final/final.odb build/equiv/r14_final
 r14-equiv-bad: r14-final
 	$(R14_EQUIV_RTL) tools/equiv.sh $(R14)/place/placed.odb build/equiv/r14_bad_placed tests/cases/equiv/and_to_or.sed; \
 	    status=$$?; if [ $$status -ne 1 ]; then echo "r14-equiv-bad: no difference was proven (exit $$status)"; exit 1; fi
-	tools/equiv_layout.sh $(R14)/place/placed.odb $(R14)/final/final.odb build/equiv/r14_bad_final tests/cases/equiv/and_to_or.sed; \
+	tools/equiv_layout.sh $(R14)/place/placed.odb $(R14T)/final/final.odb build/equiv/r14_bad_final tests/cases/equiv/and_to_or.sed; \
 	    status=$$?; if [ $$status -ne 1 ]; then echo "r14-equiv-bad: no difference was proven (exit $$status)"; exit 1; fi
 	@echo "r14-equiv-bad: both proofs found the changed netlists, as they must"
 

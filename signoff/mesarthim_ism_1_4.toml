@@ -6,8 +6,8 @@ design = "release_1_3/design.json"
 # scan_en in shift.
 [files]
 synth = "build/release_1_4/synth/synth.v"
-def = "build/release_1_4/final/final.def"
-gds = "build/release_1_4/final/final.gds"
+def = "build/release_1_4/trunk/final/final.def"
+gds = "build/release_1_4/trunk/final/final.gds"
 
 # Long-life slow corner, derived from the kit by the set-up script
 [[corner]]
