@@ -11,6 +11,9 @@ SYNTH_RUN_1_1 = gatesyn $(SYNTH_SCRIPT_1_1)
 # Layout stages are OpenROAD Tcl scripts
 PNR_RUN = laypnr -exit
 
+# Release 1.4's trunk stage routes the trunk nets first with the router's own commands
+ROUTE_FIRST_HOOK := tools/route_first.tcl
+
 # Check that the team's tools are installed
 TEAM_TOOLS := gatesyn laypnr poppy eqcheck
 .PHONY: tools-present
