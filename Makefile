@@ -943,8 +943,8 @@ signoff-1.3: $(R13)/final/final.gds
 # Release 1.4: the release 1.3 design laid out afresh by the release 1.0 flow
 # The release 1.3 sources and constraints go through every stage of the release 1.0 flow, from synthesis to the
 # routed repair rounds, in build/release_1_4. A trunk stage then routes again the trunk nets that the router took
-# below M6, and the final stage writes the layout in build/release_1_4/trunk. No ECO is involved, so CI builds the
-# released layout in one flow run.
+# below M6, and the release 1.0 repair rounds and final stage write the layout in build/release_1_4/trunk. No ECO is
+# involved, so CI builds the released layout in one flow run.
 R14 := build/release_1_4
 R14T := $(R14)/trunk
 R14_STAMPS := $(R14)/r14_stamps
@@ -962,8 +962,6 @@ endef
 $(eval $(call r14_fingerprint,synth,$(R13)/source.done $(R13_SDC) $(R14_SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk \
 	scripts/cell_counts.tcl $(VIEWS)/views.done,LANES=$(LANES)))
 $(eval $(call r14_fingerprint,trunk,$(R14)/eco/eco.odb flow/trunk_1_4.tcl $(ROUTE_FIRST_HOOK) $(LAYOUT),))
-$(eval $(call r14_fingerprint,final,$(R14T)/eco/eco.odb flow/final.tcl flow/extract.tcl scripts/gds_merge.py $(LAYOUT) \
-	$(R13_SDC),))
 
 # Synthesis of the release 1.3 RTL, with the bound on the picture cost adders that release 1.1 set
 # The release 1.0 stages run in a make of their own on the release 1.4 folder, which takes this netlist as built.
@@ -985,28 +983,23 @@ r14-eco: $(R14)/synth/synth.v
 	$(R14_MAKE) eco
 
 # Trunk nets routed again on M6 and M7, ahead of the signal wires, where the router took them below M6
-# The stage writes its database as the final stage reads it, in a folder of its own.
+# The stage writes its database as the routing stage does, in a folder of its own, and the release 1.0 repair rounds
+# and final stage then run there. The pushed signal wires can miss a limit, which the rounds repair.
 ifneq ($(BUILD),$(R14T))
-$(R14T)/eco/eco.odb: $(R14_STAMPS)/trunk.sum
-	rm -rf $(R14T)/eco
-	mkdir -p $(R14T)/eco $(R14T)/logs
+$(R14T)/route/route.odb: $(R14_STAMPS)/trunk.sum
+	rm -rf $(R14T)/route
+	mkdir -p $(R14T)/route $(R14T)/logs
 	TRUNK_IN=$(R14)/eco/eco.odb BUILD_DIR=$(R14T) SDC_FILE=$(R13_SDC) ROUTE_FIRST_HOOK=$(ROUTE_FIRST_HOOK) \
 	    $(PNR_RUN) flow/trunk_1_4.tcl > $(R14T)/logs/trunk.log 2>&1 || (tail -20 $(R14T)/logs/trunk.log; exit 1)
 	grep "^trunk:" $(R14T)/logs/trunk.log
-
-# Fill, final views and GDS of the release 1.4 layout, with the release 1.0 final stage
-$(R14T)/final/final.gds: $(R14_STAMPS)/final.sum
-	BUILD_DIR=$(R14T) SDC_FILE=$(R13_SDC) $(PNR_RUN) flow/final.tcl > $(R14T)/logs/final.log 2>&1 || (tail -20 $(R14T)/logs/final.log; exit 1)
-	klayout -zz -rd design=$(DESIGN) -rd def_file=$(R14T)/final/final.def -rd lef_files="$(KIT_LEFS)" \
-	    -rd gds_files="$(KIT_GDS)" -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd allow_empty='fakeram.*' \
-	    -rd out_file=$(R14T)/final/final_part.gds -r scripts/gds_merge.py > $(R14T)/logs/gds.log 2>&1 || (tail -20 $(R14T)/logs/gds.log; exit 1)
-	mv $(R14T)/final/final_part.gds $@
-	grep "^gds_merge: wrote" $(R14T)/logs/gds.log
-	EXTRACT_DEF=$(R14T)/final/final.def $(EXTRACT) > $(R14T)/logs/final_extract.log 2>&1 || (tail -20 $(R14T)/logs/final_extract.log; exit 1)
-	grep "^extract:" $(R14T)/logs/final_extract.log
+	EXTRACT_DEF=$(R14T)/route/route.def $(EXTRACT) > $(R14T)/logs/route_extract.log 2>&1 || (tail -20 $(R14T)/logs/route_extract.log; exit 1)
+	grep "^extract:" $(R14T)/logs/route_extract.log
 endif
+
+# Repair rounds, fill, final views and GDS of the release 1.4 layout, with the release 1.0 stages
 r14-final: r14-eco
-	$(MAKE) $(R14T)/final/final.gds
+	$(MAKE) $(R14T)/route/route.odb
+	$(MAKE) -o $(R14T)/route/route.odb BUILD=$(R14T) SDC=$(R13_SDC) RTL="$(R13_RTL)" final
 
 # The project's own checks on the release 1.4 layout
 .PHONY: r14-check r14-gate r14-clocks r14-xcheck r14-scan r14-handoff r14-equiv r14-equiv-bad r14-early r14-function
@@ -1020,6 +1013,7 @@ r14-gate: r14-final
 	python3 scripts/stage_gate.py --stage place --report $(R14)/place/summary.rpt --figures setup_wns
 	python3 scripts/stage_gate.py --stage route --report $(R14)/route/summary.rpt --figures drc
 	python3 scripts/stage_gate.py --stage eco --report $(R14)/eco/summary.rpt --figures drc
+	python3 scripts/stage_gate.py --stage route --report $(R14T)/route/summary.rpt --figures drc
 	python3 scripts/stage_gate.py --stage eco --report $(R14T)/eco/summary.rpt --figures drc
 	python3 scripts/stage_gate.py --stage final --report $(R14T)/final/summary.rpt --figures unrouted
 	@status=0; for run in $(TIMING_RUNS); do \

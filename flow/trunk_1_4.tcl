@@ -5,9 +5,11 @@ load_design
 read_db [env_or TRUNK_IN $build_dir/eco/eco.odb]
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 set block [ord::get_db_block]
-set out_dir $build_dir/eco
+
+# Write the result as the routing stage does, so that the repair rounds take it on
+set out_dir $build_dir/route
 file mkdir $out_dir
-file delete $out_dir/summary.rpt
+file delete $out_dir/summary.rpt $out_dir/drc.rpt
 
 # Routing of chosen nets first
 # The team router's own commands come from a hook file that the build names. Without it the nets are routed again
@@ -73,6 +75,8 @@ if {[llength $offenders]} {
         {*}[route_first_options $names]
     clear_violations $out_dir/drc.rpt
     global_connect
+} else {
+    file copy [env_or TRUNK_DRC [file dirname [env_or TRUNK_IN $build_dir/eco/eco.odb]]/drc.rpt] $out_dir/drc.rpt
 }
 
 # Check every trunk net again
@@ -84,14 +88,14 @@ foreach net $trunk_nets {
         incr failed
     }
 }
-set drc_left [expr {[llength $offenders] ? [drc_count $out_dir/drc.rpt] : 0}]
+set drc_left [drc_count $out_dir/drc.rpt]
 note $out_dir/summary.rpt "trunk nets routed again [llength $offenders]"
 note $out_dir/summary.rpt "router violations $drc_left"
 if {$failed || $drc_left} {
     error "trunk: $failed trunk nets over $trunk_access um below M6, $drc_left router violations"
 }
 
-# Save the routed design for the final stage
-write_db $out_dir/eco.odb
-write_def $out_dir/eco.def
+# Save the routed design
+write_db $out_dir/route.odb
+write_def $out_dir/route.def
 puts "trunk: every trunk net keeps to pin access below M6"
