@@ -147,8 +147,8 @@ them. The scan flops have only an inverted output, so a chain may invert. In mod
 both clocks run at 10 ns and both resets are held inactive. ``scan_en`` is timed in that mode
 to every scan flip-flop and clock gate against its 4.0 ns budget, so that it can be lowered
 after the last shift edge and reach them before the capture edge. Hold ``scan_en`` low in
-functional mode. The chain lengths are those of ``tests/cases/scan/chains_1_3.txt``, and
-``make r13-scan`` shifts a pattern through every chain of the final netlist.
+functional mode. The chain lengths are those of ``tests/cases/scan/chains_1_4.txt``, and
+``make r14-scan`` shifts a pattern through every chain of the final netlist.
 
 Unscanned flip-flops
 ~~~~~~~~~~~~~~~~~~~~
@@ -326,7 +326,7 @@ a check in the model that the block doesn't have, or a line that it can't read. 
 handoff-timing-bad`` must fail on a model whose ``rec_tvalid`` late arc is scaled by 1.1
 (``tests/cases/handoff/scale_arc.tcl``). The target runs under ``make signoff``.
 
-The models agree with the block to a fraction of a picosecond everywhere except the hold of
+The models agree with the block within 1.3 ps everywhere except the hold of
 ``rec_tready``, where they ask for several picoseconds more hold than the block needs (figures
 in the last section). The layout tool that writes
 the models finds shorter early delays than sign-off's timer through the AO32x1 gates on those
@@ -348,9 +348,10 @@ If you time the chip on the same long-life set-up, take these pieces from the bl
   way, times 1.07 late at ``SS_aged``).
 * Ageing lengthens only late delays. At ``SS_aged`` the early side of every standard cell is
   the kit's SS delay less 5%, so a timer that reads the aged views on both sides needs an early
-  cell derate of 0.95 / 1.07 on the standard cells, as the block's constraints give it. A timer
-  that reads the kit's SS views as the corner's early side keeps 0.95, as the block's layout
-  stages do (``flow/views_1_3.tcl``).
+  cell derate of 0.95 / 1.07 on the standard cells, as the block's constraints give it and its
+  layout stages read it. A timer that reads the kit's SS views as the corner's early side
+  keeps 0.95, as the tool that writes the block's timing models does
+  (``flow/views_1_3.tcl``).
 * The ``core_clk`` trunk, from the pin to the last branch buffers above the leaf clusters, runs
   on M6 and M7 only under a non-default rule of double spacing at the normal width
   (``flow/settings.tcl``, built by ``flow/cts.tcl``). Other clock nets route on M2 to M7.
@@ -361,8 +362,8 @@ worst clock transition, the Vt shares, and the clock wire length on each layer f
 the leaf clusters and ``dec_clk``, in ``build/mesarthim_ism/final/clock_CORNER.rpt``. The trunk
 is the port net and the nets of the trunk buffers above the taps.
 
-The block meets its 45 ps clock transition limit at every pin of both trees: 42.4 ps at
-``SS_aged``, at a cluster buffer behind the candidate generator's clock gate copy. The sign-off
+The block meets its 45 ps clock transition limit at every pin of both trees: 42.8 ps at
+``SS_aged``, at the input of a cluster buffer below the north-east tap. The sign-off
 command's clock check, which holds the registers' clock pins to 60 ps at ``TT``, passes too.
 
 The report fails when a trunk net has more than 4.0 um of wire below M6, because there a
@@ -379,10 +380,11 @@ trunk net should only reach its pins. Three kinds of net set that allowance.
 
 The 4.0 um allowance lies 0.9 um above the largest of these. A detour below M6 therefore shows
 up on a delay buffer's net once it passes about 1 um, but on a branch net it can reach about
-2 um unseen. The previous layout's worst trunk net, 3.7 um on M4 and M5 where M6 was crowded in
-the north register strip, was mostly such a detour. In this layout the worst is 3.3 um, on the
-net between two abutting delay buffers (``core_clk_delay_west_north_inner_high_1``), which the
-router joined on M2 and M3 across both cells, as the second case above expects.
+2 um unseen. Where the lane strip's signal wires fill every M6 track that the trunk's rule
+needs, the router can take a trunk net down to M4 and M5 for several microns: in this layout
+it left 11.6 um on ``core_clk_centre_east``. The flow's trunk stage (``flow/trunk_1_4.tcl``)
+routes such a net again on M6 and M7 ahead of the signal wires. The worst trunk net is now
+2.4 um, on the delay buffer net ``core_clk_delay_west_north_inner_high_3``.
 
 What the block does not check
 -----------------------------
@@ -404,9 +406,9 @@ What the block does not check
 Figures of the layout
 ---------------------
 
-These figures are those of the release 1.3 layout: its whole sign-off run, its clock reports
-and its ``handoff-timing`` step (``runs/release_1_3.rst``). The die, pins, supply pins and
-trunk wire are unchanged since release 1.0 (``runs/signoff.rst``).
+These figures are those of the release 1.4 layout: its whole sign-off run, its clock reports
+and its ``handoff-timing`` step (``runs/release_1_4.rst``). The die, pins, macro placement and
+supply pins are those of release 1.0 (``runs/signoff.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -418,17 +420,17 @@ trunk wire are unchanged since release 1.0 (``runs/signoff.rst``).
    * - supply pins on M9
      - 13 a rail, on straps 1.6 um wide at a 21.6 um pitch
    * - power on the workload at ``TT``
-     - 173.9 mW, about 250 mA at 0.7 V (estimate)
+     - 174.3 mW, about 250 mA at 0.7 V (estimate)
    * - static IR drop
-     - 1.50% on VDD and 1.26% on VSS against 2.5% (estimate)
+     - 1.36% on VDD and 1.48% on VSS against 2.5% (estimate)
    * - sign-off slack
-     - setup +5.7 ps at ``SS_aged``, hold +8.1 ps at ``FF``
+     - setup +13.3 ps at ``SS_aged``, hold +11.8 ps at ``FF``
    * - ``core_clk`` trunk below M6
-     - 41.9 um in all, at most 3.3 um on one net
+     - 20.7 um in all, at most 2.4 um on one net
    * - largest model difference, ``rec_tready`` hold
-     - +5.3, +5.3, +3.3 and +2.4 ps at ``SS_aged``, ``SS``, ``TT`` and ``FF``
+     - +6.1, +5.8, +3.8 and +2.4 ps at ``SS_aged``, ``SS``, ``TT`` and ``FF``
    * - largest model difference elsewhere
-     - 1.3 ps (``rec_tdata`` early clock to output at ``SS_aged``)
+     - 1.3 ps (``ref_tready`` early clock to output at ``SS_aged``)
 
 .. list-table::
    :header-rows: 1
@@ -440,29 +442,29 @@ trunk wire are unchanged since release 1.0 (``runs/signoff.rst``).
      - ``dec_clk`` clock tree delay
      - slack of the reset bound, ``dec_rst_n`` / ``core_rst_n``
    * - ``SS_aged``
-     - 307.9 ps
-     - 278.9 to 375.0 ps
-     - 159.9 ps
-     - 137.9 to 191.1 ps
-     - 911.7 / 924.4 ps
+     - 310.5 ps
+     - 279.9 to 366.5 ps
+     - 176.2 ps
+     - 154.5 to 221.6 ps
+     - 858.6 / 922.2 ps
    * - ``SS``
-     - 297.9 ps
-     - 278.9 to 352.5 ps
-     - 154.5 ps
-     - 137.9 to 179.6 ps
-     - 913.2 / 925.4 ps
+     - 300.3 ps
+     - 279.7 to 344.5 ps
+     - 170.3 ps
+     - 154.3 to 208.1 ps
+     - 864.3 / 923.3 ps
    * - ``TT``
-     - 237.2 ps
-     - 221.4 to 270.2 ps
-     - 120.0 ps
-     - 106.9 to 138.4 ps
-     - 924.8 / 933.6 ps
+     - 237.7 ps
+     - 217.3 to 265.4 ps
+     - 132.5 ps
+     - 119.7 to 159.3 ps
+     - 892.3 / 932.5 ps
    * - ``FF``
-     - 205.9 ps
-     - 190.3 to 230.4 ps
-     - 102.0 ps
-     - 90.2 to 117.4 ps
-     - 931.1 / 938.5 ps
+     - 205.1 ps
+     - 183.5 to 229.2 ps
+     - 112.8 ps
+     - 101.2 to 134.5 ps
+     - 907.3 / 938.0 ps
 
 The mean arrival is taken from the clock pin, with the block's derates, over every register
 but the SRAMs. Sign-off's means are a few ps larger, because its constraints put a
