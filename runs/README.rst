@@ -470,3 +470,53 @@ The records beside this file give the paths, the diagnosis and what followed.
      - 0
      - 13,696
      - ``release_1_3.rst``
+   * - release 1.3 CI (``.ci/run`` on landing): stopped at its limit of 10,800 s in the bench's planted faults
+     - ``935242f``
+     - release 1.3 ECO, GDS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_1_4.rst``
+   * - release 1.4 layout run on the release 1.3 sources, dev build (own clock report fails: 11.6 um of trunk below M6)
+     - ``8b83484``
+     - final
+     - +12.9
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 
+     - ``release_1_4.rst``
+   * - release 1.4 with the trunk stage and the repair rounds after it, and whole sign-off of the dev build (all but ``record`` pass)
+     - ``e5c1657``
+     - sign-off
+     - +13.3 (sign-off)
+     - 0
+     - +11.8 (sign-off)
+     - 0
+     - 0
+     - 13,587
+     - ``release_1_4.rst``
+   * - release 1.4 CI rehearsal (``.ci/run``, 4,796 s beside other runs)
+     - ``e5c1657``
+     - GDS
+     - +13.2
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 
+     - ``release_1_4.rst``
+   * - release 1.4 ``make signoff`` in a fresh clone, recorded (SIGNOFF PASS 29, every own check passes)
+     - ``e5c1657``
+     - sign-off
+     - +13.3 (sign-off)
+     - 0
+     - +11.8 (sign-off)
+     - 0
+     - 0
+     - 13,587
+     - ``release_1_4.rst``

@@ -55,3 +55,17 @@ mesarthim_ism_1_3,setup_slack_ns,0.005664
 mesarthim_ism_1_3,synth_cells,62568
 mesarthim_ism_1_3,timed_endpoints,71197
 mesarthim_ism_1_3,wire_length_um,865236
+mesarthim_ism_1_4,bench_pair_cycles,112
+mesarthim_ism_1_4,cell_area_um2,13587.5
+mesarthim_ism_1_4,core_area_um2,51760.2
+mesarthim_ism_1_4,die_area_um2,52970.9
+mesarthim_ism_1_4,excepted_endpoints,556
+mesarthim_ism_1_4,exceptions,12
+mesarthim_ism_1_4,hold_slack_ns,0.011847
+mesarthim_ism_1_4,max_delays_ns,0.952
+mesarthim_ism_1_4,period_ns,0.952
+mesarthim_ism_1_4,power_mw,174.258
+mesarthim_ism_1_4,setup_slack_ns,0.013253
+mesarthim_ism_1_4,synth_cells,62491
+mesarthim_ism_1_4,timed_endpoints,71215
+mesarthim_ism_1_4,wire_length_um,813474
