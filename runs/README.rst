@@ -520,3 +520,13 @@ The records beside this file give the paths, the diagnosis and what followed.
      - 0
      - 13,587
      - ``release_1_4.rst``
+   * - release 1.4 release run (``signoff run --release``, SIGNOFF PASS 30), tagged ``release-1.4``
+     - ``d246eaf``
+     - sign-off
+     - +13.3 (sign-off)
+     - 0
+     - +11.8 (sign-off)
+     - 0
+     - 0
+     - 13,587
+     - ``release_1_4.rst``

@@ -107,6 +107,10 @@ the net again like any other and left 8.9 um below M6; the stage failed as it mu
     trunk: FAIL core_clk_centre_east still has 8.9 um below M6
     Error: trunk_1_4.tcl, 96 trunk: 1 trunk nets over 4.0 um below M6, 0 router violations
 
+The routed picture ``runs/routed_1_4.png`` comes from ``make -o
+build/release_1_4/trunk/final/final.gds BUILD=build/release_1_4/trunk picture-routed`` on the
+dev build.
+
 Own checks
 ----------
 
@@ -238,3 +242,16 @@ What was not run
 * The release 1.3 layout, its ECO scripts and the release 1.1 ECO scripts were not run again
   here; they are unchanged and run at tag ``release-1.3``.
 * CI was rehearsed on a shared machine only, so its time alone is not measured.
+
+Release run
+-----------
+
+``signoff run signoff/mesarthim_ism_1_4.toml --release`` at commit ``d246eaf``, in the same
+clone after the record commit and alone on the machine (2,863 s), gave::
+
+    PASS  faults       4 of 4 items passed, 141 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS mesarthim_ism_1_4: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with ``lock`` among the 30. Commit ``d246eaf`` is tagged ``release-1.4``; the commits after it
+change only records.
